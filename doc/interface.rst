@@ -1,0 +1,352 @@
+Gladex-SOD interface
+====================
+
+``sod_array`` takes 32 PAM4 samples per ``clk`` cycle from the lane equalizer on
+its west edge and gives 64 LLRs per cycle to the FEC decoder on its east edge.
+A register port on ``cfg_clk`` at the north edge loads the level table and
+reads the LLR-magnitude histogram. Every figure here is exact for the
+build with two engines per tile.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - data clock, 0.952 ns
+   * - ``cfg_clk``
+     - in
+     - 1
+     - north
+     - register clock, 4.0 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous, active low, resets the ``clk`` domain
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous, active low, resets the ``cfg_clk`` domain
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - ``in_data`` holds a word in this cycle
+   * - ``in_data``
+     - in
+     - 192
+     - west
+     - symbol *i* at ``[6i+5:6i]``, symbol 0 first in time, two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - ``out_llr`` holds a word in this cycle
+   * - ``out_llr``
+     - out
+     - 384
+     - east
+     - symbol *i* at ``[12i+11:12i]``, MSB-bit LLR in ``[12i+11:12i+6]``;
+       all zero while ``out_valid`` is 0
+   * - ``reg_req``
+     - in
+     - 1
+     - north
+     - access request, held until ``reg_ack`` rises
+   * - ``reg_we``
+     - in
+     - 1
+     - north
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 10
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - north
+     - access done; held until ``reg_req`` falls
+   * - ``reg_rdata``
+     - out
+     - 32
+     - north
+     - read data, valid while ``reg_ack`` is 1 after a read, else 0
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - shift enable and the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 18
+     - west
+     - chains 0-15 through the tiles, 16 the top's ``clk`` flops, 17 its
+       ``cfg_clk`` flops
+   * - ``scan_out``
+     - out
+     - 18
+     - east
+     - chain outputs, in the same order
+
+``reg_*`` ports are synchronous to ``cfg_clk`` (2.0 ns budgets both ways),
+``in_*`` and ``out_*`` to ``clk`` (380 ps input delay, 420 ps output delay).
+
+Data stream
+-----------
+
+A word sampled on ``in_data`` with ``in_valid`` at 1 at rising edge *t*
+appears on ``out_llr`` with ``out_valid`` at 1 from rising edge *t* + 66. The
+latency is the same for every word, and the words leave in the order they
+came. There is no backpressure, and a word may come in every cycle.
+
+The LLRs of a word depend on its own samples, on the last 12 samples of the
+previous valid word since the clk reset, and on the first 12 samples of the
+next valid word if that word is sampled at most 9 edges later. The
+specification gives the arithmetic. An instance decodes a lane correctly
+only if it is given contiguous segments of lane words with one guard word at
+each end, whose LLRs are discarded.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them
+until ``reg_ack`` rises. The port raises ``reg_ack`` one edge after it samples
+the request, except for a control write with a command, which waits for the
+clk domain. The master then drops ``reg_req``, and the port drops ``reg_ack``
+one edge after it samples that. The next request may be raised once
+``reg_ack`` is 0 again. A request arriving while the port still waits for the
+command crossing to return to idle waits as well.
+
+Registers
+---------
+
+An address with no register reads zero and ignores writes. A write to a
+read-only register is acknowledged and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x534F44 _ 1 _ E
+     - [31:8] ``0x534F44``, [7:4] version 1, [3:0] engines per tile
+   * - 0x001
+     - ``STATUS``
+     - read
+     - see bits
+     - [0] ``DEFAULT_TABLE``, [1] ``WINDOW_RUNNING``, [2] ``WINDOW_DONE``,
+       [3] ``CLK_RESET``
+   * - 0x002
+     - ``CONTROL``
+     - write
+     - reads 0
+     - [0] ``COMMIT``, [1] ``WINDOW_START``
+   * - 0x003
+     - ``WINDOW_LENGTH``
+     - read/write
+     - 0
+     - [23:0] words per window, 0 meaning 2^24
+   * - 0x010-0x01F
+     - ``LEVEL[0..15]``
+     - read/write
+     - default table
+     - [5:0] shadow entry, two's complement; upper bits read 0
+   * - 0x020-0x03F
+     - ``BIN[0..31]``
+     - read
+     - none
+     - [31:0] count of magnitude *i* (bin 31 holds 31 and 32)
+
+Status bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - ``DEFAULT_TABLE``
+     - the default table is in use: set by the clk reset, cleared by every
+       commit that lands
+   * - ``WINDOW_RUNNING``
+     - a histogram window is counting
+   * - ``WINDOW_DONE``
+     - the bin-read qualifier: the last started window has finished and the
+       bins may be read
+   * - ``CLK_RESET``
+     - the clk domain is in reset
+
+``DEFAULT_TABLE`` and ``WINDOW_RUNNING`` are flags of the clk domain read
+through synchronizers, so they lag by up to three ``cfg_clk`` cycles.
+
+Level table
+~~~~~~~~~~~
+
+Writes to ``LEVEL`` go to the shadow only. A write of ``CONTROL`` with
+``COMMIT`` copies the shadow into the transfer copy and loads it into the table
+in use in the clk domain. The write is acknowledged once the table in use has
+changed. The new table reaches every tile in the same cycle. Words whose LLRs
+leave the east port before the commit's ``reg_req`` rises used the old table,
+and words sampled at the west port after its ``reg_ack`` rises use the new one.
+The words between are unspecified.
+
+The shadow resets to the default table with ``cfg_rst_n``. The table in use
+resets to the default with ``rst_n``.
+
+Histogram
+~~~~~~~~~
+
+A write of ``CONTROL`` with ``WINDOW_START`` clears ``WINDOW_DONE``, and in the
+clk domain clears all bins and starts a window of ``WINDOW_LENGTH`` valid
+output words. The window counts consecutive words as they leave the east
+port, starting with the first word that leaves after the start reached the
+clk domain, which is between the start's ``reg_req`` and its ``reg_ack``. When
+the last word has been counted, ``WINDOW_RUNNING`` falls and ``WINDOW_DONE``
+rises. A bin read returns 0 while ``WINDOW_DONE`` is 0.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - commit while a commit is pending
+     - cannot meet: a commit holds the port until it lands, so the second
+       commit waits for the first handshake to end
+   * - level-table write during a commit
+     - cannot meet for the same reason; the write follows the commit and goes
+       to the shadow, which the landed commit no longer reads
+   * - commit and window start in one write
+     - both are carried out in the same clk cycle and acknowledged together
+   * - window start while a window is running
+     - the running window ends uncounted, the bins are cleared and a new
+       window starts; words that had entered the histogram pipeline before
+       the start are not counted
+   * - bin read while a window is running
+     - returns 0
+   * - level change under traffic
+     - words in flight are unspecified, all others are exact (see above)
+   * - ``rst_n`` alone
+     - the clk domain clears its valids, words in flight are lost, the table
+       in use returns to the default and ``DEFAULT_TABLE`` is set. A running
+       window ends without done and its bins stay unreadable; a finished
+       window stays readable. The register port keeps working, and a control
+       write waits until the clk domain leaves reset
+   * - commit request pending at ``rst_n``
+     - the commit lands after the reset, and ``DEFAULT_TABLE`` is then clear
+   * - ``cfg_rst_n`` alone
+     - the register port clears its state, the shadow returns to the default,
+       ``WINDOW_LENGTH`` to 0 and ``WINDOW_DONE`` to 0. A control write in
+       progress is either carried out or dropped. The data stream keeps
+       running, and the table in use is kept
+   * - both resets together
+     - both domains start from reset; the default table is in use
+   * - access in the first cycle after a reset
+     - a word sampled at the 5th ``clk`` edge after ``rst_n`` rises is taken;
+       a request sampled at the 3rd ``cfg_clk`` edge after ``cfg_rst_n``
+       rises is taken
+   * - access during a reset
+     - ``in_valid`` is ignored and ``out_valid`` is 0 while the clk domain is
+       in reset; ``reg_ack`` stays 0 and requests wait while the cfg_clk
+       domain is in reset
+
+Minimum reset lengths are 12 ns for each reset; the specification derives
+them.
+
+Tile ports
+----------
+
+``sod_tile`` is the hardened partition. Its pins abut the neighbouring tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - data clock
+   * - ``rst``
+     - in
+     - 1
+     - north
+     - synchronous, active high, registered once inside
+   * - ``tile_id``
+     - in
+     - 4
+     - north
+     - tied to the instance index by the top
+   * - ``level_table``
+     - in
+     - 96
+     - north
+     - entry *e* at ``[6e+5:6e]``, registered once inside
+   * - ``smp_in_valid``, ``smp_in_tag``, ``smp_in_data``
+     - in
+     - 1, 4, 192
+     - west
+     - sample chain from the west neighbour or the west port stage
+   * - ``smp_out_valid``, ``smp_out_tag``, ``smp_out_data``
+     - out
+     - 1, 4, 192
+     - east
+     - the tile's chain register
+   * - ``llr_in_valid``, ``llr_in_data``
+     - in
+     - 1, 384
+     - west
+     - LLR chain from the west neighbour; tied to 0 at tile 0
+   * - ``llr_out_valid``, ``llr_out_data``
+     - out
+     - 1, 384
+     - east
+     - the tile's LLR chain register
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - east
+     - chain outputs behind lock-up latches
+
+Each east pin sits at exactly the y of its west twin on M4. ``smp_out_data``
+is not zeroed, and is valid only with ``smp_out_valid``.

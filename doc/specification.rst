@@ -1,0 +1,463 @@
+Gladex-SOD specification
+========================
+
+Gladex-SOD is a soft-output sequence detector for one PAM4 lane share of an
+optical module DSP. It runs block-parallel max-log BCJR over a one-tap ISI
+channel and turns 32 six-bit samples per clock into 64 six-bit LLRs per clock,
+at 1.05 GHz (33.6 GBd). The lane equalizer feeds it from the west and the
+inner soft-decision FEC decoder takes its LLRs on the east.
+
+The block is one row of 16 identical hardened tiles (``sod_tile``) under a thin
+top level (``sod_array``). Every input word travels east through all 16 tiles
+in a registered sample chain, and tile *k* keeps the words whose tag is *k*.
+Each tile therefore has 16 cycles per word, and its two engines each decode
+one 16-symbol half of it. The decoded LLR word travels on east in a second
+registered chain, so every word sees the same latency whichever tile owns it.
+
+Port and register tables are in the interface document (doc/interface.rst).
+This document gives the function, the cycle schedule and the physical plan.
+
+Numbers and formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - format
+   * - sample
+     - 6-bit two's complement, -32 to 31; symbol *i* of a word at
+       ``in_data[6i+5:6i]``, symbol 0 first in time
+   * - level
+     - 6-bit two's complement; entry ``4s + p`` is the expected sample for
+       current symbol *s* and previous symbol *p*
+   * - symbol value
+     - 0 to 3 from the lowest level up, carrying the Gray bits 00, 01, 11, 10
+       (MSB first)
+   * - branch metric
+     - 6-bit unsigned, ``min((y - L)^2, 63)``
+   * - state metric
+     - 8-bit unsigned, modulo 256; state = previous symbol
+   * - LLR
+     - 6-bit two's complement, -32 to 31; positive means the bit is more
+       likely 0; symbol *i* at ``out_llr[12i+11:12i]``, MSB-bit LLR in the
+       upper 6 bits
+
+The default level table models a main tap of 6 and a post-cursor of 3 on the
+PAM4 alphabet (-3, -1, 1, 3): ``L[4s+p] = 6 a(s) + 3 a(p)``, which spans -27
+to 27. The clk reset loads it.
+
+Arithmetic
+----------
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For a sample *y* every recursion unit forms the 16 metrics
+``g(p, s) = min((y - L[4s+p])^2, 63)``. The difference needs 7 bits. Because
+``8^2 = 64`` already saturates, a magnitude of 8 or more gives 63 and smaller
+magnitudes give the exact square, which is at most 49.
+
+Forward and backward steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trellis has four states and four branches into each state (radix 4, one
+symbol per step). With alpha indexed by the state before symbol *j*:
+
+``alpha[j+1](s) = min over p of (alpha[j](p) + g_j(p, s))``
+
+``beta[j](p) = min over s of (g_j(p, s) + beta[j+1](s))``
+
+Metrics are kept modulo 256. Every state is reached from every state in one
+step, so the live metrics of one step span at most 63 and the four
+candidates of a compare span at most 126. A candidate is therefore smaller
+than another exactly when the sign bit of their 8-bit difference is set, and
+the result is the true minimum modulo 256.
+
+The four-way compare-select is parallel: six pairwise compares and a one-hot
+select in which the lowest index wins a tie. Only the minimum value leaves the
+unit, so a tie never changes a result. The select is never all-zero or
+multi-hot, and an assertion in the RTL checks that. We keep the loop short by
+computing the branch-metric differences one cycle early, which leaves one
+carry-save add and a sign per compare in the loop. The lesson on priority
+chains versus parallel selects (Logic Synthesis, Synthesis Foundations,
+"Priority Chains versus Parallel Selects") explains why the one-hot AND-OR
+form is only equal to the priority chain while the select stays one-hot.
+
+A warm-up starts from equal metrics (all zero). Where a neighbour word is
+missing, the recursion starts from equal metrics at the sub-block edge.
+
+LLRs
+~~~~
+
+For symbol *j* of a sub-block, alpha[j] and beta[j+1] are first normalized to
+state 0 (``a(p) = alpha(p) - alpha(0)`` and ``b(s) = beta(s) - beta(0)``, read
+as signed 8-bit, which is exact since the spread is below 128). Each of the 16
+branches gives ``S(p, s) = a(p) + g_j(p, s) + b(s)`` (10 bits signed). The LLR
+of a bit is the minimum of *S* over the branches whose symbol *s* has that bit
+at 1, minus the minimum over those with the bit at 0. The MSB is 1 for
+symbols 2 and 3, the LSB for symbols 1 and 2. The difference is halved by an
+arithmetic shift right, which rounds toward minus infinity, and saturated to
+-32 to 31.
+
+Word flow
+---------
+
+The west port stage registers ``in_valid`` and ``in_data`` and adds a 4-bit
+tag, the count of valid words since the clk reset modulo 16. Tile *k*
+captures the word whose tag equals its ``tile_id``.
+
+Each tile also watches every valid word that passes through its chain
+register:
+
+* It keeps the last 12 symbols (20 to 31) of the most recent valid word since
+  reset, whatever the gap. At a capture this tail is stored with the word as
+  its previous tail.
+* After a capture it stores the first 12 symbols (0 to 11) of the next valid
+  word as the next head, but only if that word passes the chain register
+  within 9 cycles of the captured word (at most 8 idle cycles between).
+
+The two engines take overlapping 40-symbol windows of the word and its
+neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - forward warm-up (12 steps)
+     - sub-block
+     - backward warm-up (12 steps)
+   * - 0
+     - previous tail, symbols 20-31
+     - own symbols 0-15
+     - own symbols 16-27
+   * - 1
+     - own symbols 4-15
+     - own symbols 16-31
+     - next head, symbols 0-11
+
+With no valid word since reset, engine 0's forward recursion starts from
+equal metrics at symbol 0. With no next head, engine 1's backward recursion
+starts from equal metrics after symbol 31.
+
+The 9-cycle window for the next head is the interface rule. The schedule
+below first reads the head 16 cycles after the capture, so the rule leaves
+7 cycles of slack, which keeps room to move the backward warm-up earlier.
+
+Lane segments
+~~~~~~~~~~~~~
+
+Four instances share one 106.25 GBd lane, so no instance sees the lane as one
+continuous stream. The overlap logic uses the previous and next valid words,
+which must be the lane words adjacent in time. The equalizer must therefore
+deal the lane to the instances in contiguous segments of consecutive words,
+sent one word per cycle, with one extra lane word at each end of a segment.
+The receiver discards the LLRs of those two guard words. The first guard word
+gives the first useful word its previous tail, and the last guard word gives
+the last useful word its next head. Eight useful words in ten sent need
+33.2 GBd, within the 33.6 GBd of one instance. A segment may follow the
+previous one after any gap; the guard words absorb the wrong neighbours.
+
+Tile schedule
+-------------
+
+Cycle *t* is the clock period that follows rising edge *t*. A register loaded
+at edge *t* shows the new value during cycle *t*. The word's count starts at
+edge 0, when the west port register samples ``in_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - event for a word owned by tile *k*
+   * - edge 0
+     - west port register samples the word and its tag
+   * - edge *k* + 1
+     - chain register of tile *k* loads the word; the tag compare runs in
+       cycle *k* + 1
+   * - edge *c* = *k* + 2
+     - a free sample slot loads the word and the previous tail
+   * - edges *c* + 1 to *c* + 9
+     - the next valid word, if any, leaves its head in the slot
+   * - cycles *c* to *c* + 11
+     - forward warm-up branch metrics read window symbols 0-11
+   * - cycles *c* + 1 to *c* + 12
+     - forward warm-up steps; alpha[0] shows in cycle *c* + 13
+   * - cycles *c* + 13 to *c* + 28
+     - alpha[j] is written to the store in cycle *c* + 13 + *j*; the forward
+       steps run in cycles *c* + 13 to *c* + 27
+   * - cycles *c* + 16 to *c* + 27
+     - backward warm-up branch metrics read window symbols 39 down to 28
+   * - cycles *c* + 17 to *c* + 28
+     - backward warm-up steps; beta at the sub-block end shows in cycle
+       *c* + 29
+   * - cycles *c* + 29 to *c* + 44
+     - backward pass: symbol 15 - *m* in cycle *c* + 29 + *m*, reading
+       alpha from the store and forming the LLR sums
+   * - edges *c* + 30 to *c* + 47
+     - LLR stages: sums, minimums, then the reorder buffer, which holds symbol
+       *j* from edge *c* + 47 - *j*
+   * - edge *c* + 48 = *k* + 50
+     - the tile's LLR chain register takes the reorder buffer in place of the
+       empty slot that arrives from the west
+   * - edge 65
+     - tile 15's LLR chain register holds the word
+   * - edge 66
+     - east port register presents the LLRs
+
+The latency is exactly 66 cycles for every word, against the limit of 72.
+The sum is 1 (west port) + *k* (sample chain) + 1 (capture) + 1 (branch
+metric) + 12 + 15 + 16 + 3 (LLR) + 1 (insert) + (15 - *k*) (LLR chain) + 1
+(east port). The 6 spare cycles stay in reserve for timing.
+
+Units per engine
+~~~~~~~~~~~~~~~~
+
+Each engine has four recursion units (forward warm-up, forward, backward
+warm-up, backward), each with its own branch-metric stage, plus the
+forward-metric store and the LLR unit. At the minimum spacing of 16 cycles
+every unit finishes one word before it starts the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - busy (cycles after capture)
+     - next word starts
+   * - forward warm-up
+     - 1-12
+     - 17
+   * - forward
+     - 13-27
+     - 29
+   * - backward warm-up
+     - 17-28
+     - 33
+   * - backward and LLR
+     - 29-44
+     - 45
+
+A unit is clock gated while idle.
+
+Forward-metric store
+~~~~~~~~~~~~~~~~~~~~
+
+The store holds alpha[0] to alpha[15] of one sub-block in flops
+(16 x 4 x 8 bits per engine). Its address direction alternates from one word
+to the next: one word writes alpha[j] at address *j*, the next at 15 - *j*.
+The backward pass of word *n* reads alpha[15 - *m*] in cycle *c* + 29 + *m*.
+At the minimum spacing the next word writes the same address in that same
+cycle, and the flop still returns the old value at the read. The margin is
+zero, so the read has no register ahead of it and there is no turnaround
+cycle. An assertion checks that no address is written again before it has
+been read. At a longer spacing the write comes later and the margin grows.
+
+Sample slots
+~~~~~~~~~~~~
+
+A word needs its samples from the capture edge until the last backward
+branch metric in cycle *c* + 43. At the minimum spacing, words *n*, *n* + 16
+and *n* + 32 of one tile overlap, so each tile has three slots, used in turn.
+A slot holds 32 own symbols, the previous tail and the next head
+(56 symbols, 336 bits) and two valid flags.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The LLRs come out in reverse order, symbol 15 - *m* of each engine in cycle
+*c* + 29 + *m*. They are written straight to their stream position in one
+384-bit reorder buffer, so no second buffer is needed: the insertion at edge
+*c* + 48 samples the buffer at the same edge as the next word's first write.
+
+Engines = 1
+~~~~~~~~~~~
+
+``ENGINES`` in the tile package may be 1 for the first cell count only. One
+engine then decodes half 0 from the capture and half 1 from 16 cycles later,
+and the insertion moves to edge *c* + 64. Words may then arrive at most every
+second cycle (16.8 GBd) and the latency is 82 cycles, so this build misses both
+the throughput and the latency limit and cannot sign off. The testbench runs
+only the planned build of two engines.
+
+Top level
+---------
+
+West port stage
+  Input registers for ``in_valid`` and ``in_data`` and the tag counter. The
+  data registers have no reset and are clock gated on ``in_valid``.
+
+East port stage
+  Output registers for ``out_valid`` and ``out_llr``. ``out_llr`` is forced to
+  zero in every cycle where ``out_valid`` is 0.
+
+Register port
+  A four-phase request/acknowledge port on ``cfg_clk`` with the register map
+  in the interface document.
+
+Level table
+  A 16-entry shadow in ``cfg_clk``, a transfer copy without reset taken at
+  the commit write, a four-phase crossing into ``clk``, the table in use, and
+  one more register that broadcasts the table to all tiles. Each tile
+  registers it once more, so a change reaches every tile in the same cycle.
+  The table in use has a reset to the default, and a status flag records
+  that the default is in use. Every commit that lands clears the flag.
+
+Histogram
+  For each valid output word the 64 LLR magnitudes, clamped to 31, are counted
+  into 32 bins of 32 bits. A window covers up to 2^24 words, so a bin can
+  reach at most 2^30 and never overflows. The pipeline runs in four stages:
+  clamp and decode, a population count per group of 16 LLRs, the sum of the
+  four groups, and the accumulation. The bins have no reset and are cleared by
+  a window start.
+
+Command crossing
+~~~~~~~~~~~~~~~~
+
+A write to the control register with a command (commit, window start, or
+both) is carried to ``clk`` by one four-phase handshake. The ``cfg_clk`` side
+holds the command and the table transfer copy stable while its request is
+high. The ``clk`` side synchronizes the request in two stages, carries out the
+command on the request's rising edge and raises its acknowledge, which is
+synchronized back in two stages. The register port acknowledges the control
+write only once that acknowledge has returned, and the request then falls.
+While ``clk`` is in reset its acknowledge stays low, so a control write waits
+and is carried out after the reset ends. A command that the ``clk`` side had
+already carried out when its reset came is carried out once more after it,
+which leaves the same table in use.
+
+The window's done flag crosses back through a two-stage synchronizer. The
+bin-read qualifier lives in ``cfg_clk``: the start write clears it and the
+arriving done of that window sets it. A bin read returns zero while it is
+clear, and the bins are stable while it is set.
+
+Resets
+~~~~~~
+
+Every flop has a synchronous reset or none, because no scan flop of the kit
+has an asynchronous one. Data registers have no reset, while valids,
+counters and state machines do. Each of ``rst_n`` and ``cfg_rst_n`` is
+synchronized by two flops in its own domain. The synchronized clk reset is
+registered once in the top, drives every tile's ``rst`` pin, and is
+registered once more inside each tile, so the clk domain leaves reset on one
+edge. The top's own clk logic uses a copy of the same depth. The cfg_clk side
+also synchronizes the clk domain's reset, which it shows in the status
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - first edge that takes a transfer after release
+   * - ``rst_n``
+     - 12 ns (3 cfg_clk periods)
+     - the 5th rising edge of ``clk`` after ``rst_n`` rises samples
+       ``in_valid``
+   * - ``cfg_rst_n``
+     - 12 ns (3 cfg_clk periods)
+     - the 3rd rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises samples
+       ``reg_req``
+
+The clk reset needs two clk edges for its own synchronizer, but the cfg_clk
+side must also see it, which takes two cfg_clk edges plus one for the
+arrival phase, so 3 cfg_clk periods. The cfg_clk reset must hold the request
+low until the clk side has dropped its acknowledge (at most three clk
+cycles) and its own acknowledge synchronizer has cleared; 3 cfg_clk periods
+cover both.
+
+After ``rst_n`` falls, ``out_valid`` follows the stream up to the 4th rising
+edge and is 0 from the 5th. Words in flight are lost, the tag counter
+restarts at 0, and the first word after the reset has no previous tail.
+A reset of one domain alone leaves the other running, and every handshake
+between them returns to idle.
+
+Clocks, clock gating and scan
+-----------------------------
+
+``clk`` runs at 0.952 ns and ``cfg_clk`` at 4.0 ns, asynchronous to each other.
+In scan shift both run at 5.0 ns with ``scan_en`` held at 1.
+
+Every register bank with an enable sits behind a clock gate: chain registers
+on valid, store addresses, sample slots, reorder positions, idle recursion
+units and the histogram. We aim for 90% of flops or more behind gates. The
+clock gate, synchronizer and lock-up latch are wrapper modules
+(``sod_clock_gate``, ``sod_sync``, ``sod_lockup``). ``scan_en`` is the test
+enable of every clock gate.
+
+All flops are scan flops. Sixteen chains run west to east through all tiles,
+each entering a tile at ``scan_in[i]`` and leaving at ``scan_out[i]`` through a
+lock-up latch, with a matching pin pair on the two edges. The top has one
+chain for its ``clk`` flops (16) and one for its ``cfg_clk`` flops (17). At
+about 5,000 flops a tile each chain holds about 5,000 flops, half the limit of
+10,000. Stitching follows placement and the clock-tree leaves.
+
+Physical plan
+-------------
+
+First cut
+~~~~~~~~~
+
+The estimate is about 19,000 cells and 5,000 flops per tile, about
+3,400 um2 of cells after repair, so 5,000 um2 at 68%. A tile of about
+30 x 170 um holds it. The synthesized area sets the final outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - first cut
+     - contents
+   * - tiles 0-15
+     - 30 x 170 um, 2 um channels
+     - engine 0 in the upper half, engine 1 in the lower half, chain
+       registers along the west and east edges, level-table copy and clock
+       entry at the north edge
+   * - north strip
+     - full width x about 10 um
+     - register port, level table, histogram accumulators, reset and clock
+       trunk
+   * - west port column
+     - about 2 um x tile height
+     - input port registers in line with tile 0's sample pins
+   * - east port column
+     - about 4 um x tile height
+     - output port registers in line with tile 15's LLR pins, histogram
+       decode and first count stages
+
+The die is then about 520 x 180 um, close to 3:1. Pins follow the data.
+Sample and LLR pins for symbols 0-15 lie along engine 0's half of the edge and
+symbols 16-31 along engine 1's. Tile pins on the west and east edges use M4,
+each east pin at exactly the y of its west twin, and north pins use M5.
+Channels and columns carry no tile-to-tile logic, and the channels are
+placement blockages. All tiles are placed R0.
+
+Chain hold budget
+~~~~~~~~~~~~~~~~~
+
+The chain hops are short flop-to-flop paths between neighbours. At FF the
+hold requirement is the neighbour skew at the tile ``clk`` pins (at most
+15 ps), the flop's hold time, 8 ps of uncertainty and 5% of the clock path
+that the two ends do not share, on both sides. Tiles 7 and 8 share no trunk
+segment, so about 150 ps of each clock path is unshared and the requirement
+is about 41 ps, against about 30 ps of derated clock-to-Q. The chain
+registers sit on one tile clock branch, and each chain input gets about one
+delay cell, roughly 1% of the tile's cell area. Flat timing of the whole
+array decides.
+
+Clock trunk
+~~~~~~~~~~~
+
+``clk`` enters at the centre of the north edge. The top's tree is a balanced
+binary trunk along the north strip with one tap on each tile's ``clk`` pin,
+balanced against the tile's own insertion delay from its timing views, plus
+taps for the top's own registers. The skew limits are 60 ps inside a tile and
+120 ps across the array.
+
+Power grid
+~~~~~~~~~~
+
+Tiles use M1 to M6: M1 rails, M5 and M6 straps, and supply pins on M6. The
+top adds M7 straps over everything and an M8/M9 mesh. Sign-off feeds the M9
+mesh from a bump model, an assumption stated for chip integration in the
+integration notes. The 3% static drop is split as 1% for the tile and 2% for
+the top, since the drops of the two levels add.
