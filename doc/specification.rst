@@ -77,9 +77,11 @@ the result is the true minimum modulo 256.
 The four-way compare-select is parallel: six pairwise compares and a one-hot
 select in which the lowest index wins a tie. Only the minimum value leaves the
 unit, so a tie never changes a result. The select is never all-zero or
-multi-hot, and an assertion in the RTL checks that. We keep the loop short by
-computing the branch-metric differences one cycle early, which leaves one
-carry-save add and a sign per compare in the loop. The lesson on priority
+multi-hot, and an assertion in the RTL checks that. Each compare is the sign
+of the difference of two candidates, which synthesis folds into one add tree
+with the candidate adds. Taking the branch-metric differences a cycle early
+was tried and gave no faster loop, for 672 more flops per engine (run record
+runs/acs_loop.rst), so the RTL compares the candidates directly. The lesson on priority
 chains versus parallel selects (Logic Synthesis, Synthesis Foundations,
 "Priority Chains versus Parallel Selects") explains why the one-hot AND-OR
 form is only equal to the priority chain while the select stays one-hot.

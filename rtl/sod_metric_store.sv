@@ -1,0 +1,89 @@
+// Forward-metric store of one engine
+//
+// The store holds alpha[0] to alpha[15] of one sub-block in flops, one clock
+// gate per address. Its address direction alternates from one job to the
+// next, so the next job can write each address in the cycle in which this
+// job reads it. The read is combinational and returns the old value in that
+// cycle.
+module sod_metric_store
+  import sod_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             scan_en,
+  input  logic                             write_valid,
+  input  logic [3:0]                       write_index,
+  input  logic [STATES*METRIC_BITS-1:0]    write_metric,
+  input  logic                             read_valid,
+  input  logic [3:0]                       read_index,
+  output logic [STATES*METRIC_BITS-1:0]    read_metric
+);
+
+  logic write_reversed;
+  logic read_reversed;
+  logic [3:0] write_address;
+  logic [3:0] read_address;
+  logic [STATES*METRIC_BITS-1:0] word [SUB_BLOCK];
+
+  // direction per job, flipped after its last access
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_reversed <= 1'b0;
+      read_reversed <= 1'b0;
+    end else begin
+      if (write_valid && write_index == 4'd15) begin
+        write_reversed <= !write_reversed;
+      end
+      if (read_valid && read_index == 4'd0) begin
+        read_reversed <= !read_reversed;
+      end
+    end
+  end
+
+  assign write_address = write_index ^ {4{write_reversed}};
+  assign read_address = read_index ^ {4{read_reversed}};
+
+  // words
+  for (genvar address = 0; address < SUB_BLOCK; address++) begin : g_word
+    logic word_clk;
+    logic [STATES*METRIC_BITS-1:0] value;
+
+    sod_clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (write_valid && write_address == 4'(address)),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= write_metric;
+    end
+
+    assign word[address] = value;
+  end
+
+  assign read_metric = word[read_address];
+
+`ifndef SYNTHESIS
+  // Every word must be read before the next job writes it again.
+  logic [SUB_BLOCK-1:0] unread;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unread <= '0;
+    end else begin
+      if (read_valid) begin
+        assert (unread[read_address])
+          else $error("sod_metric_store: address %0d read before it was written", read_address);
+        unread[read_address] <= 1'b0;
+      end
+      if (write_valid) begin
+        assert (!unread[write_address] || (read_valid && read_address == write_address))
+          else $error("sod_metric_store: address %0d written again before it was read", write_address);
+        unread[write_address] <= 1'b1;
+      end
+    end
+  end
+`endif
+
+endmodule
