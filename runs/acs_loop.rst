@@ -30,10 +30,10 @@ adds.
      - 524 ps
    * - forward unit, LVT
      - direct compare
-     - 
-     - 
-     - 
-     - 
+     - not run
+     - not run
+     - not run
+     - not run
      - 517 ps
    * - engine, LVT
      - differences early
@@ -41,14 +41,14 @@ adds.
      - 1,917
      - 1,318.5
      - met, 0 ps slack
-     - 
+     - not run
    * - engine, LVT
      - direct compare
      - 7,408
      - 1,245
      - 954
      - met, 7 ps slack
-     - 
+     - not run
 
 Synthesis spends spare time on area, so slack ends near zero at any target.
 Asked for 600 ps, the unit still met the clock in LVT alone, so the loop has
