@@ -1,0 +1,239 @@
+# Floorplan helpers for both levels
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Track positions of a layer within a span, in um
+proc track_positions {layer axis low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set coords [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set inside {}
+  foreach coord $coords {
+    set value [expr {double($coord) / $dbu}]
+    if {$value >= $low && $value <= $high} {
+      lappend inside $value
+    }
+  }
+  return $inside
+}
+
+# Spread pins evenly over the tracks of a span
+proc spread_pins {pins layer edge low high} {
+  if {$pins eq {}} {
+    return
+  }
+  set axis [expr {$edge in {west east} ? "y" : "x"}]
+  set tracks [track_positions $layer $axis $low $high]
+  set count [llength $pins]
+  if {[llength $tracks] < $count} {
+    error "$count pins need more than the [llength $tracks] $layer tracks from $low to $high"
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {double([llength $tracks]) / $count}]
+  set index 0
+  foreach pin $pins {
+    set position [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    switch $edge {
+      west  { set location [list [expr {double([$die xMin]) / $dbu}] $position] }
+      east  { set location [list [expr {double([$die xMax]) / $dbu}] $position] }
+      north { set location [list $position [expr {double([$die yMax]) / $dbu}]] }
+      south { set location [list $position [expr {double([$die yMin]) / $dbu}]] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location
+    incr index
+  }
+}
+
+# Port bits of a bus in index order, or the scalar port itself
+proc port_bits {base} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $base} {
+      return [list $name]
+    }
+    if {[regexp {^(.*)\[(\d+)\]$} [plain_name $name] -> stem index] && $stem eq $base} {
+      lappend bits [list $index $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+}
+
+# Flop behind a port, through at most two buffers or inverters
+proc flop_driving {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return {}
+    }
+    set net {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# Flops that load a port's net, through at most two buffers or inverters
+proc flops_loading {bterm} {
+  set flops {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && $nets ne {}} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $flops]
+}
+
+# Region with one box and a group that holds its cells
+# Members must stay inside, and other cells may share the room.
+proc make_region {name box members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells in {%.2f %.2f %.2f %.2f}" $name [llength $members] $x0 $y0 $x1 $y1]
+  return $region
+}
+
+# Unnamed logic joins a growing region when no other region's cell shares a net with it
+proc grow_members {members growing passes} {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  dict for {key insts} $members {
+    foreach inst $insts {
+      dict set owner $inst $key
+    }
+  }
+  # every pass judges against the owners of the pass before, so no region runs ahead by order
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set joins {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $owner $inst] || [$master getType] ne "CORE"
+          || [regexp {^(DFF|SDF|DLL|ICG)} [$master getName]]} {
+        continue
+      }
+      set keys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $owner $neighbour]} {
+            lappend keys [dict get $owner $neighbour]
+          }
+        }
+      }
+      set keys [lsort -unique $keys]
+      if {[llength $keys] == 1 && [lindex $keys 0] in $growing} {
+        lappend joins $inst [lindex $keys 0]
+      }
+    }
+    if {$joins eq {}} {
+      break
+    }
+    foreach {inst key} $joins {
+      dict set owner $inst $key
+      dict lappend members $key $inst
+    }
+  }
+  return $members
+}
+
+proc tile_tracks {} {
+  global platform_dir
+  source $platform_dir/openRoad/make_tracks.tcl
+  align_tracks
+}
+
+proc insert_taps {distance} {
+  tapcell -distance $distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+}
+
+# Repair cells that landed inside a fence join its group
+# The placer keeps every other cell out of a region, so without this the
+# legalizer would carry them out of the fence, away from their nets.
+proc adopt_fenced_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {$groups eq {}} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "fences: $adopted repair cells joined the group they stand in"
+}

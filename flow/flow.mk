@@ -1,0 +1,114 @@
+# Floorplan, grid, scan swap and placement of sod_tile and sod_array
+#
+# Each stage has an input stamp that holds the hashes of its inputs. The stamp
+# is rewritten only when a hash changes, so a stage runs again when the content
+# of an input changes, not its date.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+FLOW_DIR := flow
+TILE_PNR := build/sod_tile/pnr
+TILE_VIEWS := build/sod_tile/views
+ARRAY_PNR := build/sod_array/pnr
+
+TILE_NETLIST ?= build/sod_tile/synth/sod_tile.v
+ARRAY_NETLIST ?= build/sod_array/synth/sod_array.v
+TILE_SDC ?= constraints/sod_tile.func.sdc
+ARRAY_SDC ?= constraints/sod_array.func.sdc
+
+COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl) tools/pnr.mk
+STAGES := 1_floorplan 2_scan 3_pdn 4_place
+STAGE_SCRIPT_1_floorplan := floorplan
+STAGE_SCRIPT_2_scan := scan
+STAGE_SCRIPT_3_pdn := pdn
+STAGE_SCRIPT_4_place := place
+
+.PHONY: floorplan-tile place-tile views-tile floorplan-array place-array place picture \
+	check-floorplan check-floorplan-self-test FORCE
+FORCE:
+
+# Stamp: hash every input, keep the old file when nothing changed
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ $(PNR) --version; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Stage rules of one level: $(1) level, $(2) results, $(3) netlist, $(4) run-time SDC,
+# $(5) extra inputs of the first stage, $(6) environment
+define level_stages
+$(2)/1_floorplan.inputs: $(3) $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl FORCE
+	$$(write_stamp)
+$(2)/2_scan.inputs: $(2)/1_floorplan.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/scan.tcl FORCE
+	$$(write_stamp)
+$(2)/3_pdn.inputs: $(2)/2_scan.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/pdn.tcl FORCE
+	$$(write_stamp)
+$(2)/4_place.inputs: $(2)/3_pdn.odb $(4) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/place.tcl FORCE
+	$$(write_stamp)
+$(2)/5_report.inputs: $(2)/4_place.odb $(4) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/report.tcl FORCE
+	$$(write_stamp)
+
+$(2)/%.odb: $(2)/%.inputs
+	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
+	  $(PNR_RUN) -log $(2)/$$*.log $(FLOW_DIR)/$(1)/$$(STAGE_SCRIPT_$$*).tcl
+	@test -s $$@
+
+$(2)/reports/4_place_summary.txt: $(2)/5_report.inputs
+	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
+	  $(PNR_RUN) -log $(2)/5_report.log $(FLOW_DIR)/$(1)/report.tcl
+	@test -s $$@
+endef
+
+# Run-time constraints: the flow's copy, and one without the driving cells for the views
+$(TILE_PNR)/sod_tile.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+$(TILE_VIEWS)/sod_tile.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+$(ARRAY_PNR)/sod_array.sdc: $(ARRAY_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call level_stages,sod_tile,$(TILE_PNR),$(TILE_NETLIST),$(TILE_PNR)/sod_tile.sdc,,))
+
+# Tile views for the top, in a session of their own at SS
+$(TILE_VIEWS)/views.inputs: $(TILE_PNR)/4_place.odb $(TILE_VIEWS)/sod_tile.sdc $(COMMON_SCRIPTS) \
+	$(FLOW_DIR)/sod_tile/settings.tcl $(FLOW_DIR)/sod_tile/views.tcl FORCE
+	$(write_stamp)
+$(TILE_VIEWS)/sod_tile.lef $(TILE_VIEWS)/sod_tile_ss.lib &: $(TILE_VIEWS)/views.inputs
+	env LEVEL=sod_tile RESULTS=$(TILE_PNR) VIEWS=$(TILE_VIEWS) NETLIST=$(TILE_NETLIST) \
+	  SDC=$(TILE_VIEWS)/sod_tile.sdc $(PNR_RUN) -log $(TILE_VIEWS)/views.log $(FLOW_DIR)/sod_tile/views.tcl
+	@test -s $(TILE_VIEWS)/sod_tile.lef && test -s $(TILE_VIEWS)/sod_tile_ss.lib
+
+TILE_VIEW_FILES := $(TILE_VIEWS)/sod_tile.lef $(TILE_VIEWS)/sod_tile_ss.lib
+ARRAY_ENV := BLOCK_LEFS=$(TILE_VIEWS)/sod_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/sod_tile_ss.lib
+
+$(eval $(call level_stages,sod_array,$(ARRAY_PNR),$(ARRAY_NETLIST),$(ARRAY_PNR)/sod_array.sdc,$(TILE_VIEW_FILES),$(ARRAY_ENV)))
+
+.PRECIOUS: $(TILE_PNR)/%.inputs $(ARRAY_PNR)/%.inputs $(TILE_PNR)/%.odb $(ARRAY_PNR)/%.odb
+
+floorplan-tile: $(TILE_PNR)/3_pdn.odb
+place-tile: $(TILE_PNR)/reports/4_place_summary.txt
+views-tile: $(TILE_VIEW_FILES)
+floorplan-array: $(ARRAY_PNR)/3_pdn.odb
+place-array: $(ARRAY_PNR)/reports/4_place_summary.txt
+place: place-tile place-array
+
+# Pictures of the placed levels, drawn by the layout viewer
+picture: $(TILE_PNR)/4_place.png $(ARRAY_PNR)/4_place.png
+$(TILE_PNR)/4_place.png: $(TILE_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
+	env DEF=$(TILE_PNR)/4_place.def IMAGE=$@ BLOCK_LEFS= FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_VIEWER_RUN) $(FLOW_DIR)/common/picture.tcl
+$(ARRAY_PNR)/4_place.png: $(ARRAY_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
+	env DEF=$(ARRAY_PNR)/4_place.def IMAGE=$@ BLOCK_LEFS=$(TILE_VIEWS)/sod_tile.lef FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_VIEWER_RUN) $(FLOW_DIR)/common/picture.tcl
+
+# Placed levels against the floorplan
+check-floorplan: check-floorplan-self-test $(TILE_PNR)/4_place.odb $(ARRAY_PNR)/4_place.odb
+	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/4_place.def
+	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(ARRAY_PNR)/4_place.def \
+	  --block-lef $(TILE_VIEWS)/sod_tile.lef
+check-floorplan-self-test:
+	$(PYTHON) checks/floorplan_check.py --self-test

@@ -1,0 +1,188 @@
+# sod_array floorplan
+set common [file dirname [file dirname [file normalize [info script]]]]/common
+source $common/setup.tcl
+source $common/floorplan.tcl
+source $common/scan.tcl
+
+read_design_views
+read_verilog $::env(NETLIST)
+link_design $top_module
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# Tiles, west (u_tile[0]) to east
+set master [$db findMaster $tile_master]
+set tile_width [expr {double([$master getWidth]) / $dbu}]
+set tile_height [expr {double([$master getHeight]) / $dbu}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    regexp {\[([0-9]+)\]$} [plain_name [$inst getName]] -> index
+    lappend tiles [list $index $inst]
+  }
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+if {[llength $tiles] != $tile_count} {
+  error "[llength $tiles] tiles found, $tile_count planned"
+}
+
+# Own cells: west port by the input ports, east port and the first histogram
+# stages by the output ports and names, the rest in the north strip
+set members {west {} east {} north {}}
+foreach bterm [$block getBTerms] {
+  set name [plain_name [$bterm getName]]
+  if {[string match in_* $name]} {
+    dict lappend members west {*}[flops_loading $bterm]
+  } elseif {[string match out_* $name]} {
+    dict lappend members east {*}[flop_driving $bterm]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp $east_regex [plain_name [$inst getName]]]} {
+    dict lappend members east $inst
+  }
+}
+dict for {key insts} $members {
+  dict set members $key [lsort -unique $insts]
+}
+set members [grow_members $members {west east} $grow_passes]
+set own {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend own $inst
+  }
+}
+set own_area [scan_area $own]
+
+proc share {area} {
+  global growth_share util_target
+  return [expr {$area * (1.0 + $growth_share) / $util_target}]
+}
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Columns and tile row
+set west_width [snap_up [expr {max($west_least, [share [scan_area [dict get $members west]]] / $tile_height)}] $site_width]
+set east_width [snap_up [expr {max($east_least, [share [scan_area [dict get $members east]]] / $tile_height)}] $site_width]
+set tile_pitch [snap_up [expr {$tile_width + $tile_channel}] $tile_pitch_step]
+set channel [expr {$tile_pitch - $tile_width}]
+set tile_x0 [snap_up [expr {$core_margin + $west_width + $channel}] $tile_pitch_step]
+set tile_y [snap_up $core_margin $tile_y_step]
+set east_x0 [expr {$tile_x0 + ($tile_count - 1) * $tile_pitch + $tile_width + $channel}]
+set core_x1 [expr {$east_x0 + $east_width}]
+set core_width [expr {$core_x1 - $core_margin}]
+# The strip takes what the columns leave of the share, since their least widths can exceed their own
+set column_area [expr {($west_width + $east_width) * $tile_height}]
+set north_height [snap_up [expr {max($north_least, ([share $own_area] - $column_area) / $core_width)}] $row_height]
+set core_y1 [expr {$tile_y + $tile_height + $north_height}]
+set die [list 0 0 [snap_up [expr {$core_x1 + $core_margin}] $tile_pitch_step] [snap_up [expr {$core_y1 + $core_margin}] $tile_y_step]]
+puts [format "plan: tile pitch %.3f, channel %.3f, west %.2f, east %.2f, north %.2f um" \
+  $tile_pitch $channel $west_width $east_width $north_height]
+
+initialize_floorplan -die_area $die -core_area [list $core_margin $tile_y $core_x1 $core_y1] -site asap7sc7p5t
+tile_tracks
+set core [$block getCoreArea]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+puts [format "die %.3f x %.3f um" {*}[lrange $die 2 3]]
+
+set index 0
+foreach inst $tiles {
+  set x [expr {$tile_x0 + $index * $tile_pitch}]
+  $inst setOrient R0
+  $inst setLocation [um $x] [um $tile_y]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
+# Channels beside every tile are placement blockages
+set tile_top [expr {$tile_y + $tile_height}]
+for {set index 0} {$index <= $tile_count} {incr index} {
+  set x1 [expr {$tile_x0 + $index * $tile_pitch}]
+  set x0 [expr {$x1 - $channel}]
+  create_blockage -region [list $x0 $tile_y $x1 $tile_top]
+}
+
+make_region west_port [list $core_margin $tile_y [expr {$tile_x0 - $channel}] $tile_top] [dict get $members west]
+make_region east_port [list $east_x0 $tile_y $core_x1 $tile_top] [dict get $members east]
+
+# Pins in line with the tile pins they feed or take
+proc tile_pin_y {inst pin} {
+  global dbu
+  set mterm [[$inst getMaster] findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    error "$pin is not a pin of [[$inst getMaster] getName]"
+  }
+  set box [$mterm getBBox]
+  lassign [$inst getLocation] x y
+  return [expr {double($y + ([$box yMin] + [$box yMax]) / 2) / $dbu}]
+}
+set first [lindex $tiles 0]
+set last [lindex $tiles end]
+set die_x1 [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set leftovers {west {} east {}}
+foreach bterm [$block getBTerms] {
+  set name [plain_name [$bterm getName]]
+  set edge {}
+  if {[regexp {^in_data\[(\d+)\]$} $name -> bit]} {
+    set twin [list $first "smp_in_data\[$bit\]" west 0]
+  } elseif {$name eq "in_valid"} {
+    set twin [list $first smp_in_valid west 0]
+  } elseif {[regexp {^out_llr\[(\d+)\]$} $name -> bit]} {
+    set twin [list $last "llr_out_data\[$bit\]" east $die_x1]
+  } elseif {$name eq "out_valid"} {
+    set twin [list $last llr_out_valid east $die_x1]
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> way bit]} {
+    set edge [expr {$way eq "in" ? "west" : "east"}]
+    if {$bit < 16} {
+      set twin [list [expr {$way eq "in" ? $first : $last}] "scan_$way\[$bit\]" $edge \
+        [expr {$way eq "in" ? 0 : $die_x1}]]
+    } else {
+      dict lappend leftovers $edge [$bterm getName]
+      continue
+    }
+  } else {
+    continue
+  }
+  lassign $twin inst pin edge x
+  place_pin -pin_name [$bterm getName] -layer [expr {$edge eq "west" ? $west_layer : $east_layer}] \
+    -location [list $x [tile_pin_y $inst $pin]]
+}
+spread_pins [dict get $leftovers west] $west_layer west $tile_top $core_y1
+spread_pins [dict get $leftovers east] $east_layer east $tile_top $core_y1
+
+set north {}
+foreach base {reg_addr reg_wdata reg_we reg_req rst_n cfg_rst_n} {
+  lappend north {*}[port_bits $base]
+}
+lappend north clk
+foreach base {cfg_clk scan_en reg_ack reg_rdata} {
+  lappend north {*}[port_bits $base]
+}
+set middle [expr {($core_margin + $core_x1) / 2.0}]
+set half [expr {[llength [lsearch -all -inline -not -exact $north clk]] / 2 * 0.864}]
+spread_pins [lrange $north 0 [expr {[lsearch -exact $north clk] - 1}]] $north_layer north \
+  [expr {$middle - $half - 0.5}] [expr {$middle - 0.5}]
+spread_pins clk $north_layer north [expr {$middle - 0.03}] [expr {$middle + 0.03}]
+spread_pins [lrange $north [expr {[lsearch -exact $north clk] + 1}] end] $north_layer north \
+  [expr {$middle + 0.5}] [expr {$middle + $half + 0.5}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -not [lmap bpin [$bterm getBPins] {$bpin getPlacementStatus}] NONE] < 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {$unplaced ne {}} {
+  error "pins left unplaced: [lrange $unplaced 0 9]"
+}
+
+# A halo of one channel takes the rows out of the channels, so no tap lands there
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $channel -halo_width_y 0
+report_utilization floorplan
+save_stage 1_floorplan

@@ -1,0 +1,42 @@
+# sod_array plan
+set top_module sod_array
+
+# Tiles in one row
+set tile_master sod_tile
+set tile_count 16
+set tile_channel 2.0
+set tile_pitch_step 0.432
+set tile_y_step 2.16
+
+# Own regions of the top, sized for its cells at the target
+set util_target 0.66
+set util_low 0.58
+set util_high 0.70
+set growth_share 0.05
+set core_margin 1.08
+set north_least 3.24
+set west_least 3.24
+set east_least 4.32
+set east_regex {^u_histogram\.(decode|count)}
+set grow_passes 2
+set tap_distance 25
+
+# Pins
+set west_layer M4
+set east_layer M4
+set north_layer M5
+
+# Routing and grid
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set top_supply_layer M9
+
+# Scan
+set scan_enable scan_en
+set scan_tie TIELOx1_ASAP7_75t_L
+set scan_tie_bank 24
+
+# Timing
+set ocv_share 0.05
+set place_density 0.70

@@ -1,0 +1,41 @@
+# sod_tile plan
+set top_module sod_tile
+
+# Outline
+# The width is fixed by the row of 16 tiles, and the height follows from the
+# synthesized area, so the final utilization lands on the target.
+set tile_width 30.4
+set util_target 0.68
+set util_low 0.62
+set util_high 0.70
+set growth_share 0.05
+set core_margin 0.54
+set tap_distance 25
+
+# Regions
+set engine_regex {^[^.]*engine[^.]*\[([0-9]+)\]\.}
+set north_band 1.08
+set west_strip 1.62
+set east_strip 1.62
+set engine_gap 2.70
+set grow_passes 40
+
+# Pins
+set west_layer M4
+set east_layer M4
+set north_layer M5
+
+# Routing and grid
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set top_supply_layer M6
+
+# Scan
+set scan_enable scan_en
+set scan_tie TIELOx1_ASAP7_75t_L
+set scan_tie_bank 24
+
+# Timing
+set ocv_share 0.05
+set place_density 0.70
