@@ -1,0 +1,78 @@
+// Reorder buffer and LLR chain register
+//
+// Each engine writes every LLR straight into its stream position, so the
+// buffer fills in reverse symbol order without a second copy. On the insert
+// pulse the LLR chain register takes the buffer in place of the empty slot
+// from the west, and otherwise it forwards the west neighbour's chain.
+module sod_reorder
+  import sod_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+  input  logic [ENGINES-1:0]                   llr_valid,
+  input  logic [ENGINES-1:0][3:0]              llr_position,
+  input  logic [ENGINES-1:0][2*LLR_BITS-1:0]   llr_value,
+  input  logic [ENGINES-1:0]                   llr_half,
+  input  logic                                 insert,
+  input  logic                                 llr_in_valid,
+  input  logic [LLR_WORD_BITS-1:0]             llr_in_data,
+  output logic                                 llr_out_valid,
+  output logic [LLR_WORD_BITS-1:0]             llr_out_data
+);
+
+  localparam int PAIR_BITS = 2 * LLR_BITS;
+
+  logic [LLR_WORD_BITS-1:0] buffer;
+  logic chain_clk;
+
+  // stream positions
+  for (genvar q = 0; q < SYMBOLS; q++) begin : g_position
+    localparam int HALF = q / SUB_BLOCK;
+    localparam int OWNER = HALF % ENGINES;
+
+    logic write;
+    logic position_clk;
+    logic [PAIR_BITS-1:0] pair;
+
+    assign write = llr_valid[OWNER] && llr_half[OWNER] == 1'(HALF) && llr_position[OWNER] == 4'(q % SUB_BLOCK);
+
+    sod_clock_gate u_position_gate (
+      .clk        (clk),
+      .enable     (write),
+      .test_enable(scan_en),
+      .gated_clk  (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      pair <= llr_value[OWNER];
+    end
+
+    assign buffer[q*PAIR_BITS +: PAIR_BITS] = pair;
+  end
+
+  // LLR chain register
+  sod_clock_gate u_chain_gate (
+    .clk        (clk),
+    .enable     (insert || llr_in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (chain_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      llr_out_valid <= 1'b0;
+    else
+      llr_out_valid <= insert || llr_in_valid;
+  end
+
+  always_ff @(posedge chain_clk) begin
+    llr_out_data <= insert ? buffer : llr_in_data;
+  end
+
+`ifndef SYNTHESIS
+  insert_free : assert property (@(posedge clk) disable iff (rst) !(insert && llr_in_valid))
+    else $error("LLR insertion over a valid word from the west");
+`endif
+
+endmodule
