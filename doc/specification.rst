@@ -463,3 +463,94 @@ top adds M7 straps over everything and an M8/M9 mesh. Sign-off feeds the M9
 mesh from a bump model, an assumption stated for chip integration in the
 integration notes. The 3% static drop is split as 1% for the tile and 2% for
 the top, since the drops of the two levels add.
+
+Tile budgets
+~~~~~~~~~~~~
+
+The tile is timed alone, so its constraints carry the share of each boundary
+path that lies inside it. Like the top's port budgets, every tile budget counts
+from the mean clock arrival at the tile's own registers. A chain hop is the
+chain register of tile *k*, its east pin, the 2 um channel wire and the west
+pin of tile *k* + 1, which feeds that tile's chain register through one delay
+cell (and, on the LLR chain, the insert mux). Tile *k* guarantees that its east
+pins settle within the period less the uncertainty less the output delay, and
+tile *k* + 1 meets setup for data that arrive as late as its input delay. The
+flat hop applies the 22 ps uncertainty once and loses the 15 ps of neighbour
+skew and the 15 ps of derate on the unshared trunk that the chain hold budget
+above counts. The two budgets must therefore add up to at least
+
+``952 - 22 + 2 (channel) + 15 + 15 = 962 ps``
+
+and we give 400 ps to the input and 570 ps to the output, which leaves 8 ps
+spare. Inside the tile that is 360 ps from the clock edge to an east pin and
+530 ps from a west pin to the register's setup, so the delay cells on the
+chain inputs have room.
+
+Hold works the same way in the other direction. A chain output may change no
+sooner than 20 ps after the tile's mean clock arrival, which the chain
+register's clock-to-Q alone covers. Skew and derate can move that 30 ps
+earlier at the neighbour, so each tile must meet hold for chain data that
+change 10 ps before its own mean clock arrival. With the 8 ps uncertainty and
+the flop's hold time this is the 41 ps of the chain hold budget, met by the
+clock-to-Q of the west tile and one delay cell.
+
+``rst`` and ``level_table`` come from registers in the north strip. Their
+input delay of 620 ps leaves the tile 310 ps from a north pin to its first
+register, which sits at the north edge. The top keeps 500 ps for clock-to-Q,
+the buffered north wires and their fan-out to all 16 tiles once the 120 ps of
+skew across the array is taken off. Their minimum delay is 0, so the top must
+not deliver them before the tile's mean clock arrival, which its repeaters
+and, where needed, hold buffers ensure. ``tile_id`` is tied at the top and
+never switches. It takes the north budget so that the tag compare stays timed
+without an exception.
+
+The chains shift at 5.0 ns. A tile's scan outputs leave through lock-up
+latches that open on the falling edge, so the hop to the next tile is half a
+period long. The output delay of 1.5 ns gives the east tile 1.0 ns after the
+falling edge to reach its pin, and the input delay of 3.5 ns (the falling edge
+plus 1.0 ns) gives the west tile 1.5 ns to its first scan flop. The latch holds
+the data through the next rising edge, so hold at the neighbour has half a
+period of margin. Tile 0 takes ``scan_in`` straight from the top port, so the
+minimum input delay is 0. In functional mode the chains carry no data, and
+the half period is split about evenly between the two tiles. The sample and
+LLR chain budgets in shift mode keep about the functional shares of the
+period, and their sum again covers the hop
+(``5000 - 22 + 2 + 15 + 15 = 5010 ps``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - far end
+     - func min / max (ps)
+     - shift min / max (ps)
+   * - ``smp_in_*``, ``llr_in_*`` (input)
+     - west
+     - chain register of tile *k* - 1, or the west port stage
+     - -10 / 400
+     - -10 / 2100
+   * - ``smp_out_*``, ``llr_out_*`` (output)
+     - east
+     - chain register of tile *k* + 1, or the east port stage
+     - -20 / 570
+     - -20 / 2950
+   * - ``rst``, ``level_table``, ``tile_id`` (input)
+     - north
+     - reset and broadcast registers in the north strip, tie cells
+     - 0 / 620
+     - 0 / 3250
+   * - ``scan_in`` (input)
+     - west
+     - lock-up latch of tile *k* - 1, or the top's ``scan_in``
+     - 0 / 712
+     - 0 / 3500
+   * - ``scan_out`` (output)
+     - east
+     - first scan flop of tile *k* + 1, or the top's ``scan_out``
+     - 0 / 240
+     - 0 / 1500
+
+At the two ends of the row the west port stage and the east port stage sit in
+line with the tile pins, so the same budgets hold between them and tiles 0
+and 15.

@@ -1,0 +1,131 @@
+# Gladex-SOD build
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth synth-tile synth-array counts check-sdc equiv FORCE
+
+# Tools, with the router's own include
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+PACKAGE := rtl/sod_pkg.sv
+
+# Input stamps
+# A stamp holds a hash of the stage's command line, tool version and input files. It is
+# rewritten only when that hash changes, so a stage runs again when the content of its inputs
+# changes and never for a date alone.
+# $(call input_stamp,STAMP,COMMAND,VERSION_COMMAND,FILES)
+define input_stamp
+$(1): $(4) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(4) > $$@.files
+	@{ echo '$(2)'; $(3); cat $$@.files; } | sha256sum > $$@.new
+	@rm -f $$@.files
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+# Package with one engine per tile, for the cell count only
+ENGINES1_PACKAGE := $(BUILD)/engines1/sod_pkg.sv
+
+$(ENGINES1_PACKAGE): FORCE
+	@mkdir -p $(@D)
+	@sed 's/^\(\s*localparam int ENGINES = \)2;/\11;/' $(PACKAGE) > $@.new
+	@grep -q '^\s*localparam int ENGINES = 1;' $@.new || { echo "no ENGINES = 2 in $(PACKAGE)"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Synthesis of one level
+# $(call synth_stage,LEVEL,PACKAGE,OUT_DIR)
+define synth_stage
+$(eval $(call input_stamp,$(3)/inputs.sha,$(call synth_run,$(1),$(2),$(3)),$(SYNTH_VERSION),$(2) $(filter-out $(PACKAGE),$(RTL)) $(SYNTH_SCRIPT) constraints/$(1).func.sdc))
+$(3)/$(1).v: $(3)/inputs.sha
+	@echo "synthesis of $(1) into $(3)"
+	@$(call synth_run,$(1),$(2),$(3)) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	@! grep 'SDC-002' $(3)/synth.log || { echo "a constraint of $(1) was not applied"; rm -f $$@; exit 1; }
+	@grep -h 'FLOW-040' $(3)/synth.log
+endef
+
+TILE_SYNTH := $(BUILD)/sod_tile/synth
+ARRAY_SYNTH := $(BUILD)/sod_array/synth
+
+$(eval $(call synth_stage,sod_tile,$(PACKAGE),$(TILE_SYNTH)))
+$(eval $(call synth_stage,sod_array,$(PACKAGE),$(ARRAY_SYNTH)))
+$(eval $(call synth_stage,sod_tile,$(ENGINES1_PACKAGE),$(TILE_SYNTH)/engines1))
+$(eval $(call synth_stage,sod_array,$(ENGINES1_PACKAGE),$(ARRAY_SYNTH)/engines1))
+
+synth-tile: $(TILE_SYNTH)/sod_tile.v
+synth-array: $(ARRAY_SYNTH)/sod_array.v
+synth: synth-tile synth-array
+
+# Cell counts at two engines and at one
+COUNTS := $(BUILD)/synth/counts.tsv
+
+$(COUNTS): $(TILE_SYNTH)/sod_tile.v $(ARRAY_SYNTH)/sod_array.v $(TILE_SYNTH)/engines1/sod_tile.v $(ARRAY_SYNTH)/engines1/sod_array.v $(COUNTS_SCRIPT)
+	@mkdir -p $(@D)
+	@$(call counts_run,$(TILE_SYNTH),$(ARRAY_SYNTH),$(TILE_SYNTH)/engines1,$(ARRAY_SYNTH)/engines1) > $@.new
+	@mv -f $@.new $@
+
+counts: $(COUNTS)
+	@cat $<
+
+# Constraint checks of the synthesized netlists, each mode
+# $(call sdc_check_stage,LEVEL,MODE,NETLISTS)
+define sdc_check_stage
+$(eval $(call input_stamp,$(BUILD)/$(1)/sdc/$(2).sha,$(call sdc_check_run,$(1),$(3),constraints/$(1).$(2).sdc,REPORT),$(PNR) -version,$(3) constraints/$(1).$(2).sdc $(SDC_CHECK_SCRIPT)))
+$(BUILD)/$(1)/sdc/$(2).txt: $(BUILD)/$(1)/sdc/$(2).sha
+	@echo "constraint check of $(1) in $(2)"
+	@rm -f $$@
+	@$(call sdc_check_run,$(1),$(3),constraints/$(1).$(2).sdc,$$@) > $$(@D)/$(2).log 2>&1 || { cat $$@ 2>/dev/null || tail -20 $$(@D)/$(2).log; exit 1; }
+	@cat $$@
+check-sdc: $(BUILD)/$(1)/sdc/$(2).txt
+endef
+
+$(foreach mode,func shift,$(eval $(call sdc_check_stage,sod_tile,$(mode),$(TILE_SYNTH)/sod_tile.v)))
+$(foreach mode,func shift,$(eval $(call sdc_check_stage,sod_array,$(mode),$(TILE_SYNTH)/sod_tile.v $(ARRAY_SYNTH)/sod_array.v)))
+
+# Equivalence of each synthesized netlist with its RTL
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real
+# folder of the level with the netlist one folder below.
+SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equiv_stage,LEVEL,CLOCKS,EXTRA_KEY)
+define equiv_stage
+$(eval $(call input_stamp,$(BUILD)/$(1)/synth/equiv.sha,$(call equiv_run,synth/equiv.yaml) $(2) $(3),$(EQUIV) --version,$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).ref.v))
+$(BUILD)/$(1)/synth/equiv.txt: $(BUILD)/$(1)/synth/equiv.sha
+	@echo "equivalence of $(1)"
+	@rm -f $$@
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['synth/$(1).ref.v', 'synth/$(1).ref.v.boxes']" \
+		"  - ['synth/$(1).v', 'synth/$(1).ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [$(subst $(space),$(comma) ,$(foreach clock,$(2),'$(clock)'))]" \
+		$(3) \
+		"constants: {scan_en: 0}" \
+		"hints: ['synth/stages']" \
+		"threads: $(SYNTH_THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: 'synth/equiv.json'" > $(BUILD)/$(1)/synth/equiv.yaml
+	@cd $(realpath $(BUILD))/$(1) && $(call equiv_run,synth/equiv.yaml) > synth/equiv.log 2>&1 || { tail -5 synth/equiv.log; exit 1; }
+	@grep -o 'Verdict: .*' $(BUILD)/$(1)/synth/equiv.log | tee $$@
+equiv: $(BUILD)/$(1)/synth/equiv.txt
+endef
+
+$(eval $(call equiv_stage,sod_tile,clk))
+$(eval $(call equiv_stage,sod_array,clk cfg_clk,"control_rule: off"))
+
+# Place and route, from their own include
+-include flow/flow.mk
+
+FORCE:
