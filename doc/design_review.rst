@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added the lane-segment case. Each row gives the failing
+case, its severity, what the plan does about it, and the test or run in this
+repository that covers it. Rows 1 to 7 come from the first review, row 8 from
+the second, and rows 9 and 10 were found while writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Full rate, one tile, words *n* and *n* + 16. With a turnaround cycle
+       before the backward pass, word *n* + 16 writes each store address one
+       cycle before word *n* reads it, so every alpha read returns the next
+       word's metric.
+     - high
+     - No turnaround. The backward pass reads address 15 in the cycle after
+       alpha[15] is written, each address is read in the cycle in which the
+       next word writes it, and the direction alternates per word. The
+       latency is 66 cycles.
+     - Bench run ``+test=workload`` (one word per cycle, so every tile runs
+       at 16-cycle spacing) against the model bit for bit, and the store
+       assertion that no address is written before it has been read
+       (``sod_metric_store``).
+   * - 2
+     - ``ENGINES`` = 1 gives about 82 cycles and 16.8 GBd against 72 cycles
+       and 33.6 GBd, and with one store direction half 1 overwrote alpha 0-7
+       of half 0.
+     - medium
+     - ``ENGINES`` = 1 is stated to miss both limits and serves only the
+       first cell count. The store direction alternates per sub-block.
+     - Cell counts at both values in runs/synth_counts.rst. The planned
+       build is 2, so no pending row is needed.
+   * - 3
+     - Top regions of 530 x 12 um plus 6 um and 10 um columns give about
+       9,000 um2 for about 4,300 um2 of top cells, so the top sits near 47%
+       against 66%.
+     - medium
+     - Strip of about 10 um and columns of about 2 and 4 um, re-derived from
+       the first synthesis.
+     - The floorplan check (checks/floorplan_check.py) measures the top's
+       utilization over its own regions in CI.
+   * - 4
+     - Chain hop between tiles 7 and 8 at FF: 5% OCV on about 150 ps of
+       unshared clock path on each side adds about 15 ps, so all 583 chain
+       bits miss hold by about 10 ps.
+     - medium
+     - The hold budget includes OCV on the unshared clock path, and each
+       chain input gets about one delay cell (about 1% of tile area).
+     - Flat timing of the full array with every tile's parasitics, hold at
+       FF on every tile-to-tile path, and the hold-buffer area check. Both
+       run from the first routed layout; not run yet.
+   * - 5
+     - A commit raises the request and ``rst_n`` falls before the
+       acknowledge returns. The cfg_clk side still holds the request, so the
+       table is loaded again after reset while the status says default. A
+       commit written while clk is in reset was accepted.
+     - high
+     - The cfg_clk side sees a synchronized copy of the clk reset, a commit
+       is acknowledged only after the crossing's acknowledge returns, and
+       every landed commit clears the default flag.
+     - Bench runs with ``rst_n`` asserted in every cycle of the commit
+       handshake and a commit written while clk is in reset.
+   * - 6
+     - A window is done and ``rst_n`` falls. The bins clear two cycles later
+       while the cfg_clk copy of done is still set, so a bin read can return
+       a torn or metastable value.
+     - medium
+     - The bins have no reset and are cleared only by a window start. The
+       read qualifier lives in cfg_clk, is cleared by the start write and set
+       by that window's done. A clk reset ends a running window and leaves a
+       finished one readable.
+     - Bench run with ``rst_n`` in each cycle of the done handshake, followed
+       by bin reads.
+   * - 7
+     - Word A, 9 idle cycles, word B. The plan marked B as a segment start
+       and dropped A's tail, although the tile still held it.
+     - low
+     - The forward side always uses the previous valid word's tail since
+       reset. Only the backward side has the 9-cycle window for the next
+       head.
+     - Bench run ``+test=gaps`` (0 to 20 idle cycles, with 8 and 9 several
+       times) against the model.
+   * - 8
+     - One instance takes a quarter of a 106.25 GBd lane. If the equalizer
+       deals words in turn, instance 0 gets lane words 0, 4, 8, and the
+       overlaps of word 4 come from words 0 and 8 instead of 3 and 5, so LLRs
+       near both ends of every word are wrong. The model and bench used one
+       continuous stream, so they passed.
+     - high
+     - The interface requires contiguous segments of lane words with one
+       guard word at each end whose LLRs are discarded. Eight useful words
+       in ten need 33.2 GBd, within the instance's 33.6 GBd.
+     - Case ``segments``: the generator asserts that every non-guard word
+       equals its LLRs in the continuous lane and that a guard word does
+       not; bench run ``+test=segments`` checks the design against it.
+   * - 9
+     - After ``cfg_rst_n``, the cfg_clk side's acknowledge synchronizer can
+       still show the acknowledge of a command from before the reset. A new
+       control write in the first cycle after the reset would then complete
+       at once without reaching clk.
+     - medium
+     - The ``cfg_rst_n`` minimum of 12 ns outlasts the clk side's drop of its
+       acknowledge and the synchronizer's flush, and the port waits for the
+       acknowledge to be low before it raises a new request.
+     - Bench run with ``cfg_rst_n`` in the middle of a commit handshake and
+       a commit in the first cycle after it.
+   * - 10
+     - A word sampled in the first cycles after ``rst_n`` rises enters the
+       port stage while the tiles are still in reset, and is lost.
+     - medium
+     - The top's clk logic uses a reset copy of the same depth as the tiles'
+       own, so the whole domain leaves reset on one edge, the 5th after
+       ``rst_n`` rises.
+     - Bench run that sends a word at the 5th clk edge after the reset and
+       checks it is decoded as the first word.
