@@ -259,7 +259,10 @@ Outcomes where requests meet
        window stays readable. The register port keeps working, and a control
        write waits until the clk domain leaves reset
    * - commit request pending at ``rst_n``
-     - the commit lands after the reset, and ``DEFAULT_TABLE`` is then clear
+     - if ``rst_n`` falls before the commit's ``reg_ack`` rises, the commit
+       lands after the reset and ``DEFAULT_TABLE`` is then clear; if it falls
+       after, the default table is in use and ``DEFAULT_TABLE`` is set.
+       Other accesses wait until the commit has landed
    * - ``cfg_rst_n`` alone
      - the register port clears its state, the shadow returns to the default,
        ``WINDOW_LENGTH`` to 0 and ``WINDOW_DONE`` to 0. A control write in

@@ -308,9 +308,12 @@ Histogram
   For each valid output word the 64 LLR magnitudes, clamped to 31, are counted
   into 32 bins of 32 bits. A window covers up to 2^24 words, so a bin can
   reach at most 2^30 and never overflows. The pipeline runs in four stages:
-  clamp and decode, a population count per group of 16 LLRs, the sum of the
-  four groups, and the accumulation. The bins have no reset and are cleared by
-  a window start.
+  the clamped 5-bit magnitudes, a decode and population count per bin and
+  group of 16 LLRs, the sum of the four groups, and the accumulation. Each bin
+  adds in two 16-bit halves with a registered carry between them, so done
+  comes one cycle after the last word's low half. The bins have no reset and
+  are cleared by a window start. Registering the magnitudes rather than the
+  one-hot decode saves about 1,700 flops in the east column.
 
 Command crossing
 ~~~~~~~~~~~~~~~~
@@ -323,9 +326,18 @@ command on the request's rising edge and raises its acknowledge, which is
 synchronized back in two stages. The register port acknowledges the control
 write only once that acknowledge has returned, and the request then falls.
 While ``clk`` is in reset its acknowledge stays low, so a control write waits
-and is carried out after the reset ends. A command that the ``clk`` side had
-already carried out when its reset came is carried out once more after it,
-which leaves the same table in use.
+and is carried out after the reset ends.
+
+A clk reset can also undo a command that the ``clk`` side has already carried
+out while its acknowledge is still on the way back. The ``cfg_clk`` side
+therefore watches its own synchronized copy of ``rst_n`` (status bit
+``CLK_RESET``). An acknowledge that arrives while that copy shows a reset is
+ignored, and the held command is sent again once the reset ends. The same
+happens when the reset shows up within two ``cfg_clk`` cycles after the
+command completed. The boundary seen at the port is the rising edge of
+``reg_ack``: a clk reset that starts before it is followed by the command, and
+one that starts after it leaves the default table in use. Other accesses wait
+while a command is sent again.
 
 The window's done flag crosses back through a two-stage synchronizer. The
 bin-read qualifier lives in ``cfg_clk``: the start write clears it and the
@@ -342,8 +354,8 @@ synchronized by two flops in its own domain. The synchronized clk reset is
 registered once in the top, drives every tile's ``rst`` pin, and is
 registered once more inside each tile, so the clk domain leaves reset on one
 edge. The top's own clk logic uses a copy of the same depth. The cfg_clk side
-also synchronizes the clk domain's reset, which it shows in the status
-register.
+also synchronizes ``rst_n`` itself in two stages, which it shows in the status
+register and uses in the command crossing.
 
 .. list-table::
    :header-rows: 1
