@@ -41,8 +41,9 @@ set_input_delay {*}$outside -min 0 $north_inputs
 # Scan chains
 # scan_in comes from the west tile's lock-up latch, which opens on the falling edge, so its
 # latest arrival is the falling edge plus 236 ps. Tile 0 takes it straight from the top port, so
-# the earliest is the rising edge.
+# the earliest is the rising edge. The lock-up latch here has until the falling edge plus 204 ps,
+# and the two budgets add up to the 962 ps of a chain hop.
 set_input_delay {*}$outside -max 712 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 240 [get_ports scan_out*]
+set_output_delay {*}$outside -max 250 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -428,15 +428,14 @@ The estimate is about 19,000 cells and 5,000 flops per tile, about
        entry at the north edge
    * - north strip
      - full width x about 10 um
-     - register port, level table, histogram accumulators, reset and clock
-       trunk
+     - register port, level table, reset and clock trunk
    * - west port column
      - about 2 um x tile height
      - input port registers in line with tile 0's sample pins
    * - east port column
      - about 4 um x tile height
-     - output port registers in line with tile 15's LLR pins, histogram
-       decode and first count stages
+     - output port registers in line with tile 15's LLR pins and the whole
+       histogram
 
 The die is then about 520 x 180 um, close to 3:1. Pins follow the data.
 Sample and LLR pins for symbols 0-15 lie along engine 0's half of the edge and
@@ -523,8 +522,12 @@ falling edge to reach its pin, and the input delay of 3.5 ns (the falling edge
 plus 1.0 ns) gives the west tile 1.5 ns to its first scan flop. The latch holds
 the data through the next rising edge, so hold at the neighbour has half a
 period of margin. Tile 0 takes ``scan_in`` straight from the top port, so the
-minimum input delay is 0. In functional mode the chains carry no data, and
-the half period is split about evenly between the two tiles. The sample and
+minimum input delay is 0. In functional mode the chains carry no data, but
+the hop from the falling edge to the next rising edge is still timed. An
+output delay of 250 ps gives the latch of tile *k* until the falling edge plus
+204 ps to reach its pin, and an input delay of 712 ps has tile *k* + 1 meet
+setup for data that arrive at the falling edge plus 236 ps. The two add up to
+the 962 ps of a chain hop, as the sample and LLR budgets do. The sample and
 LLR chain budgets in shift mode keep about the functional shares of the
 period, and their sum again covers the hop
 (``5000 - 22 + 2 + 15 + 15 = 5010 ps``).
@@ -560,7 +563,7 @@ period, and their sum again covers the hop
    * - ``scan_out`` (output)
      - east
      - first scan flop of tile *k* + 1, or the top's ``scan_out``
-     - 0 / 240
+     - 0 / 250
      - 0 / 1500
 
 At the two ends of the row the west port stage and the east port stage sit in

@@ -36,7 +36,7 @@ define write_stamp
 endef
 
 # Stage rules of one level: $(1) level, $(2) results, $(3) netlist, $(4) run-time SDC,
-# $(5) extra inputs of the first stage, $(6) environment
+# $(5) block views, which the floorplan, placement and report read, $(6) environment
 define level_stages
 $(2)/1_floorplan.inputs: $(3) $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl FORCE
 	$$(write_stamp)
@@ -44,9 +44,9 @@ $(2)/2_scan.inputs: $(2)/1_floorplan.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/sett
 	$$(write_stamp)
 $(2)/3_pdn.inputs: $(2)/2_scan.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/pdn.tcl FORCE
 	$$(write_stamp)
-$(2)/4_place.inputs: $(2)/3_pdn.odb $(4) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/place.tcl FORCE
+$(2)/4_place.inputs: $(2)/3_pdn.odb $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/place.tcl FORCE
 	$$(write_stamp)
-$(2)/5_report.inputs: $(2)/4_place.odb $(4) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/report.tcl FORCE
+$(2)/5_report.inputs: $(2)/4_place.odb $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/report.tcl FORCE
 	$$(write_stamp)
 
 $(2)/%.odb: $(2)/%.inputs
@@ -73,17 +73,21 @@ $(ARRAY_PNR)/sod_array.sdc: $(ARRAY_SDC)
 
 $(eval $(call level_stages,sod_tile,$(TILE_PNR),$(TILE_NETLIST),$(TILE_PNR)/sod_tile.sdc,,))
 
-# Tile views for the top, in a session of their own at SS
+# Tile views for the top, one session a corner
 $(TILE_VIEWS)/views.inputs: $(TILE_PNR)/4_place.odb $(TILE_VIEWS)/sod_tile.sdc $(COMMON_SCRIPTS) \
 	$(FLOW_DIR)/sod_tile/settings.tcl $(FLOW_DIR)/sod_tile/views.tcl FORCE
 	$(write_stamp)
-$(TILE_VIEWS)/sod_tile.lef $(TILE_VIEWS)/sod_tile_ss.lib &: $(TILE_VIEWS)/views.inputs
-	env LEVEL=sod_tile RESULTS=$(TILE_PNR) VIEWS=$(TILE_VIEWS) NETLIST=$(TILE_NETLIST) \
-	  SDC=$(TILE_VIEWS)/sod_tile.sdc $(PNR_RUN) -log $(TILE_VIEWS)/views.log $(FLOW_DIR)/sod_tile/views.tcl
-	@test -s $(TILE_VIEWS)/sod_tile.lef && test -s $(TILE_VIEWS)/sod_tile_ss.lib
+TILE_CORNERS := SS TT FF
+TILE_VIEW_FILES := $(TILE_VIEWS)/sod_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sod_tile_$(corner).lib)
+$(TILE_VIEW_FILES) &: $(TILE_VIEWS)/views.inputs
+	for corner in $(TILE_CORNERS); do \
+	  env LEVEL=sod_tile RESULTS=$(TILE_PNR) VIEWS=$(TILE_VIEWS) NETLIST=$(TILE_NETLIST) CORNER=$$corner \
+	    SDC=$(TILE_VIEWS)/sod_tile.sdc $(PNR_RUN) -log $(TILE_VIEWS)/views_$$corner.log \
+	    $(FLOW_DIR)/sod_tile/views.tcl || exit 1; \
+	done
+	@for view in $(TILE_VIEW_FILES); do test -s $$view || { echo "no $$view"; exit 1; }; done
 
-TILE_VIEW_FILES := $(TILE_VIEWS)/sod_tile.lef $(TILE_VIEWS)/sod_tile_ss.lib
-ARRAY_ENV := BLOCK_LEFS=$(TILE_VIEWS)/sod_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/sod_tile_ss.lib
+ARRAY_ENV := BLOCK_LEFS=$(TILE_VIEWS)/sod_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/sod_tile_SS.lib
 
 $(eval $(call level_stages,sod_array,$(ARRAY_PNR),$(ARRAY_NETLIST),$(ARRAY_PNR)/sod_array.sdc,$(TILE_VIEW_FILES),$(ARRAY_ENV)))
 
@@ -96,14 +100,16 @@ floorplan-array: $(ARRAY_PNR)/3_pdn.odb
 place-array: $(ARRAY_PNR)/reports/4_place_summary.txt
 place: place-tile place-array
 
-# Pictures of the placed levels, drawn by the layout viewer
-picture: $(TILE_PNR)/4_place.png $(ARRAY_PNR)/4_place.png
-$(TILE_PNR)/4_place.png: $(TILE_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
-	env DEF=$(TILE_PNR)/4_place.def IMAGE=$@ BLOCK_LEFS= FLOW_HOME=$(FLOW_HOME) \
+# Pictures of the placed levels for the README, drawn by the layout viewer
+picture: $(TILE_PNR)/tile_small.png $(ARRAY_PNR)/array_small.png
+$(TILE_PNR)/tile_small.png: $(TILE_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
+	env DEF=$(TILE_PNR)/4_place.def IMAGE=$@ WIDTH=240 BLOCK_LEFS= FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_VIEWER_RUN) $(FLOW_DIR)/common/picture.tcl
-$(ARRAY_PNR)/4_place.png: $(ARRAY_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
-	env DEF=$(ARRAY_PNR)/4_place.def IMAGE=$@ BLOCK_LEFS=$(TILE_VIEWS)/sod_tile.lef FLOW_HOME=$(FLOW_HOME) \
+	@test -s $@
+$(ARRAY_PNR)/array_small.png: $(ARRAY_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
+	env DEF=$(ARRAY_PNR)/4_place.def IMAGE=$@ WIDTH=1200 BLOCK_LEFS=$(TILE_VIEWS)/sod_tile.lef FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_VIEWER_RUN) $(FLOW_DIR)/common/picture.tcl
+	@test -s $@
 
 # Placed levels against the floorplan
 check-floorplan: check-floorplan-self-test $(TILE_PNR)/4_place.odb $(ARRAY_PNR)/4_place.odb

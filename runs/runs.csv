@@ -4,3 +4,17 @@ tile_place_2,2026-12-23,uncommitted,sod_tile,place,-122.1,-2975.5,-18.2,,,4450.3
 array_place_1,2026-12-23,uncommitted,sod_array,place,-1968.0,-127524.4,-7.9,,,3402.8,47.5,25231
 tile_place_3,2026-12-23,uncommitted,sod_tile,place,-73.3,-1735.9,-18.2,,,3364.8,67.6,
 array_place_2,2026-12-23,uncommitted,sod_array,place,-1366.8,-76277.8,-7.9,,,3461.4,65.7,
+tile_place_4,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.1,,,3372.5,67.7,23758
+tile_place_5,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.2,,,,,
+tile_place_6,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.1,,,3370.8,67.7,23754
+tile_place_7,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.1,,,3369.9,67.7,23758
+array_place_3,2026-12-23,uncommitted,sod_array,place,-1276.0,-86815.8,-10.2,,,4225.9,70.9,32729
+array_place_4,2026-12-23,uncommitted,sod_array,place,-2210.4,-68754.6,-8.2,,,4166.6,69.9,31862
+array_place_5,2026-12-23,uncommitted,sod_array,place,-3703.6,-1051103.9,-7.9,,,3536.7,63.5,26157
+array_place_6,2026-12-23,uncommitted,sod_array,place,-25.9,-37.0,-8.0,,,2650.1,46.4,21302
+array_place_7,2026-12-23,uncommitted,sod_array,place,-886.2,-57630.8,-7.9,,,3255.4,63.9,27019
+array_place_8,2026-12-23,uncommitted,sod_array,place,-28.4,-66.1,-7.9,,,2654.5,47.7,21319
+array_place_9,2026-12-23,uncommitted,sod_array,place,-34.4,-34.4,-7.9,,,,,
+array_place_10,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.1,,,2652.1,47.6,21243
+array_place_11,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,,,2648.4,47.4,21243
+array_place_12,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,,,2645.5,47.4,21241

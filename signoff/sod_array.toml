@@ -39,7 +39,7 @@ lib = { slow = "build/sod_tile/views/sod_tile_SS.lib", typical = "build/sod_tile
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched during placement"
 
 [[crossing]]
 scheme = "reset"

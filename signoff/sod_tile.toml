@@ -57,7 +57,7 @@ input_ns = [0.0, 0.712]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.24]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "smp_in_*"
@@ -113,4 +113,4 @@ load_ff = 2.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched during placement"

@@ -121,3 +121,257 @@ proc count_plain_flops {} {
   }
   return $plain
 }
+
+# Stitching by location
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bterm_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Clock port behind a register's clock pin, through clock gates, buffers and inverters
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {$bterms ne {}} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Boustrophedon order over columns of the given width in um, up the even columns and down the odd
+proc serpentine {insts column} {
+  set column [expr {$column * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_center $inst] x y
+    set index [expr {int(floor(double($x) / $column))}]
+    lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Lock-up latch that a scan_in net feeds, also through the buffers of timing-driven placement
+proc lockup_behind {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next [[output_iterm $inst] getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+# Takes the flop of the pool nearest a point out of the pool
+proc nearest_flop {pool_name x y} {
+  upvar $pool_name pool
+  set best {}
+  set best_distance {}
+  dict for {inst center} $pool {
+    lassign $center flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict unset pool $best
+  return $best
+}
+
+# Where a chain leaves: its scan_out pin behind the latch, or the latch itself
+proc chain_exit {latch} {
+  set net [[output_iterm $latch] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {$ports ne {}} {
+      return [bterm_center [lindex $ports 0]]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[output_iterm $inst] getNet]
+      }
+    }
+    set net $next
+  }
+  return [inst_center $latch]
+}
+
+# One chain from the net that fed its lock-up latch through the flops to that latch
+proc stitch_chain {bterm latch flops} {
+  set block [ord::get_db_block]
+  set chain [string map {[ _ ] {}} [$bterm getName]]
+  set enter [$latch findITerm D]
+  set net [$enter getNet]
+  $enter disconnect
+  set index 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block ${chain}_link_$index]
+      $output connect $net
+    }
+    incr index
+  }
+  $enter connect $net
+}
+
+# Chains from every scan_in port that feeds a lock-up latch, split among the flops of the latch's clock
+# Each chain starts at the free flop nearest its scan_in pin and ends at the one nearest its
+# scan_out pin, since the hops at the ends have the tightest budgets. Chains of one clock take
+# bands of equal flop count from the top down between them, each in boustrophedon order from
+# the west.
+proc stitch_scan_chains {column} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set latch [lockup_behind [$bterm getNet]]
+    if {$latch ne {}} {
+      dict lappend chains [clock_root $latch] [list $bterm $latch]
+    }
+  }
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_scan_master [$inst getMaster]]} {
+      dict lappend flops [clock_root $inst] $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_tie_net_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+
+  set stitched 0
+  dict for {clock members} $chains {
+    if {$clock eq {} || ![dict exists $flops $clock]} {
+      error "no scan flops on the clock of the lock-up latches [lmap chain $members {[lindex $chain 1] getName}]"
+    }
+    set members [lmap chain $members {
+      lassign [bterm_center [lindex $chain 0]] x y
+      list $y {*}$chain
+    }]
+    set members [lsort -integer -decreasing -index 0 $members]
+    set pool [dict create]
+    foreach inst [dict get $flops $clock] {
+      dict set pool $inst [inst_center $inst]
+    }
+    set ends {}
+    foreach chain $members {
+      lassign $chain y bterm latch
+      set head [nearest_flop pool {*}[bterm_center $bterm]]
+      set tail [nearest_flop pool {*}[chain_exit $latch]]
+      lappend ends [list $head $tail]
+    }
+    set rest [lmap entry [lsort -integer -decreasing -index 1 [lmap {inst center} $pool {list $inst [lindex $center 1]}]] {lindex $entry 0}]
+    set count [llength $members]
+    set total [llength $rest]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+      set end [expr {($index + 1) * $total / $count}]
+      set band [lrange $rest $start [expr {$end - 1}]]
+      set start $end
+      lassign [lindex $members $index] y bterm latch
+      lassign [lindex $ends $index] head tail
+      set order [concat [list $head] [serpentine $band $column] [list $tail]]
+      stitch_chain $bterm $latch $order
+      puts [format "scan: %s, %d flops on %s" [$bterm getName] [llength $order] $clock]
+      incr stitched [llength $order]
+    }
+  }
+
+  # Tie cells that the stitching freed
+  set removed 0
+  foreach net [$block getNets] {
+    if {![string match scan_tie_net_* [$net getName]]} {
+      continue
+    }
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_master [$inst getMaster]]} {
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL" || [string match scan_tie_net_* [$net getName]]} {
+        incr left
+      }
+    }
+  }
+  puts "scan: $stitched flops stitched, $removed tie cells removed, $left flops left off the chains"
+  if {$left > 0} {
+    error "$left scan flops are on no chain"
+  }
+}

@@ -29,8 +29,8 @@ if {[llength $tiles] != $tile_count} {
   error "[llength $tiles] tiles found, $tile_count planned"
 }
 
-# Own cells: west port by the input ports, east port and the first histogram
-# stages by the output ports and names, the rest in the north strip
+# Own cells: west port by the input ports and names, east port and histogram by
+# the output ports and names, the rest in the north strip
 set members {west {} east {} north {}}
 foreach bterm [$block getBTerms] {
   set name [plain_name [$bterm getName]]
@@ -41,7 +41,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[regexp $east_regex [plain_name [$inst getName]]]} {
+  set name [plain_name [$inst getName]]
+  if {[regexp $west_regex $name]} {
+    dict lappend members west $inst
+  } elseif {[regexp $east_regex $name]} {
     dict lappend members east $inst
   }
 }
@@ -56,6 +59,13 @@ foreach inst [$block getInsts] {
   }
 }
 set own_area [scan_area $own]
+set grouped 0.0
+dict for {key insts} $members {
+  set area [scan_area $insts]
+  set grouped [expr {$grouped + $area}]
+  puts [format "cells of %s: %.1f um2 with scan" $key $area]
+}
+puts [format "cells of no region: %.1f um2 with scan" [expr {$own_area - $grouped}]]
 
 proc share {area} {
   global growth_share util_target

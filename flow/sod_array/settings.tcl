@@ -9,16 +9,20 @@ set tile_pitch_step 0.432
 set tile_y_step 2.16
 
 # Own regions of the top, sized for its cells at the target
+# The north strip keeps its least height for the wires along it, and holds few
+# cells since the whole histogram moved into the east column, so the top's own
+# rows fill to well under the target.
 set util_target 0.66
-set util_low 0.58
+set util_low 0.62
 set util_high 0.70
 set growth_share 0.05
 set core_margin 1.08
 set north_least 3.24
-set west_least 3.24
+set west_least 2.16
 set east_least 4.32
-set east_regex {^u_histogram\.(decode|count)}
-set grow_passes 2
+set west_regex {^u_west_port\.}
+set east_regex {^(u_east_port|u_histogram)\.}
+set grow_passes 40
 set tap_distance 25
 
 # Pins
@@ -36,7 +40,9 @@ set top_supply_layer M9
 set scan_enable scan_en
 set scan_tie TIELOx1_ASAP7_75t_L
 set scan_tie_bank 24
+set scan_column 2.16
 
 # Timing
 set ocv_share 0.05
 set place_density 0.70
+set setup_margin 0

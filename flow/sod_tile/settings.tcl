@@ -35,7 +35,9 @@ set top_supply_layer M6
 set scan_enable scan_en
 set scan_tie TIELOx1_ASAP7_75t_L
 set scan_tie_bank 24
+set scan_column 1.08
 
 # Timing
 set ocv_share 0.05
 set place_density 0.70
+set setup_margin 0

@@ -1,17 +1,23 @@
-# sod_tile abstract and timing view at SS for the top
-# One corner is loaded, so the view holds SS arcs only, and the SDC has no
-# driving cell, which would otherwise count into every arc.
+# sod_tile abstract and timing view of one corner for the top
+# Each corner has a session of its own, as a view written with several corners
+# loaded mixes their arcs. The SDC has no driving cell, which would otherwise
+# count into every arc.
 set common [file dirname [file dirname [file normalize [info script]]]]/common
 source $common/setup.tcl
 
 set views $::env(VIEWS)
+set corner $::env(CORNER)
 file mkdir $views
 
-open_stage 4_place
+read_kit_lefs
+read_kit_liberty $corner
+read_db $results/4_place.odb
 read_timing_setup
 func_mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-write_timing_model -library_name sod_tile_ss -cell_name $top_module $views/sod_tile_ss.lib
-write_abstract_lef -bloat_occupied_layers $views/sod_tile.lef
+write_timing_model -library_name sod_tile_$corner -cell_name $top_module $views/sod_tile_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/sod_tile.lef
+}
