@@ -43,7 +43,7 @@ read_rtl {*}$read_options $package {*}$sources
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
 # Unstitched scan chains
-# Until the chains are stitched after placement, the lock-up latches join scan_in straight to
+# Until the chains are stitched during placement, the lock-up latches join scan_in straight to
 # scan_out. That path does not exist in the layout, and as a miss it would slow the whole clock.
 set unstitched_in [get_ports -quiet scan_in*]
 set unstitched_out [get_ports -quiet scan_out*]
