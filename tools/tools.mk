@@ -8,6 +8,12 @@ SYNTH_VERSION = $(SYNTH) --version
 # $(call synth_run,LEVEL,PACKAGE,OUT_DIR)
 synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(SYNTH_THREADS)
 
+# A constraint that synthesis could not apply is only a warning in its log
+# $(call synth_unapplied,LOG) fails where the log has one
+synth_unapplied = ! grep 'SDC-002' $(1)
+# $(call synth_summary,LOG) prints the cell and area summary
+synth_summary = grep -h 'FLOW-040' $(1)
+
 # Constraint check of a synthesized netlist, in the timer of the router
 PNR ?= laypnr
 SDC_CHECK_THREADS := 4
@@ -33,6 +39,31 @@ verilate_run = $(SIM) verilate $(1)
 EQUIV ?= eqcheck
 # $(call equiv_run,JOB)
 equiv_run = $(EQUIV) --config $(1)
+# $(call equiv_verdict,LOG)
+equiv_verdict = grep -o 'Verdict: .*' $(1)
+# Job of one level, run in the level's folder with the netlists one folder below
+# $(call equiv_job,LEVEL,CLOCKS,EXTRA_LINE)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_SEVERAL_CLOCKS := "control_rule: off"
+equiv_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['synth/$(1).ref.v', 'synth/$(1).ref.v.boxes']" \
+	"  - ['synth/$(1).v', 'synth/$(1).ref.v.boxes']" \
+	"verilog_design1_top: '$(1)'" \
+	"verilog_design2_top: '$(1)'" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: [$(subst $(space),$(comma) ,$(foreach clock,$(2),'$(clock)'))]" \
+	$(3) \
+	"constants: {scan_en: 0}" \
+	"hints: ['synth/stages']" \
+	"threads: $(SYNTH_THREADS)" \
+	"budget_wall_s: 1800" \
+	"report_json: 'synth/equiv.json'"
 
 # Place and route, where that part of the flow is present
 -include tools/pnr.mk
