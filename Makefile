@@ -43,8 +43,8 @@ $(eval $(call input_stamp,$(3)/inputs.sha,$(call synth_run,$(1),$(2),$(3)),$(SYN
 $(3)/$(1).v: $(3)/inputs.sha
 	@echo "synthesis of $(1) into $(3)"
 	@$(call synth_run,$(1),$(2),$(3)) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
-	@! grep 'SDC-002' $(3)/synth.log || { echo "a constraint of $(1) was not applied"; rm -f $$@; exit 1; }
-	@grep -h 'FLOW-040' $(3)/synth.log
+	@$(call synth_unapplied,$(3)/synth.log) || { echo "a constraint of $(1) was not applied"; rm -f $$@; exit 1; }
+	@$(call synth_summary,$(3)/synth.log)
 endef
 
 TILE_SYNTH := $(BUILD)/sod_tile/synth
@@ -90,9 +90,6 @@ $(foreach mode,func shift,$(eval $(call sdc_check_stage,sod_array,$(mode),$(TILE
 # folder of the level with the netlist one folder below.
 SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
-comma := ,
-empty :=
-space := $(empty) $(empty)
 
 # $(call equiv_stage,LEVEL,CLOCKS,EXTRA_KEY)
 define equiv_stage
@@ -100,32 +97,44 @@ $(eval $(call input_stamp,$(BUILD)/$(1)/synth/equiv.sha,$(call equiv_run,synth/e
 $(BUILD)/$(1)/synth/equiv.txt: $(BUILD)/$(1)/synth/equiv.sha
 	@echo "equivalence of $(1)"
 	@rm -f $$@
-	@printf '%s\n' \
-		"input_paths:" \
-		"  - ['synth/$(1).ref.v', 'synth/$(1).ref.v.boxes']" \
-		"  - ['synth/$(1).v', 'synth/$(1).ref.v.boxes']" \
-		"verilog_design1_top: '$(1)'" \
-		"verilog_design2_top: '$(1)'" \
-		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
-		"mode: replace" \
-		"golden_x: free" \
-		"coarse_cells: true" \
-		"clock: [$(subst $(space),$(comma) ,$(foreach clock,$(2),'$(clock)'))]" \
-		$(3) \
-		"constants: {scan_en: 0}" \
-		"hints: ['synth/stages']" \
-		"threads: $(SYNTH_THREADS)" \
-		"budget_wall_s: 1800" \
-		"report_json: 'synth/equiv.json'" > $(BUILD)/$(1)/synth/equiv.yaml
+	@$(call equiv_job,$(1),$(2),$(3)) > $(BUILD)/$(1)/synth/equiv.yaml
 	@cd $(realpath $(BUILD))/$(1) && $(call equiv_run,synth/equiv.yaml) > synth/equiv.log 2>&1 || { tail -5 synth/equiv.log; exit 1; }
-	@grep -o 'Verdict: .*' $(BUILD)/$(1)/synth/equiv.log | tee $$@
+	@$(call equiv_verdict,$(BUILD)/$(1)/synth/equiv.log) | tee $$@
 equiv: $(BUILD)/$(1)/synth/equiv.txt
 endef
 
 $(eval $(call equiv_stage,sod_tile,clk))
-$(eval $(call equiv_stage,sod_array,clk cfg_clk,"control_rule: off"))
+$(eval $(call equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS)))
 
 # Place and route, from their own include
 -include flow/flow.mk
+-include flow/backend.mk
+
+# Continuous integration
+# A project check that fails is a listed miss, not a failure, where signoff/pending holds its key.
+# $(call own_check,KEY,COMMAND)
+own_check = $(2) || { grep -q '^$(1)[[:space:]]' signoff/pending && echo "listed miss: $(1)"; }
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-function:
+	$(SIGNOFF) run signoff/sod_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
+	$(SIGNOFF) run signoff/sod_array.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_array_function
+
+ci-flow:
+	$(MAKE) synth equiv check-sdc place
+	python3 checks/placed_timing.py --self-test
+	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
+	$(call own_check,floorplan,$(MAKE) check-floorplan)
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/sod_tile.toml --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early
+	$(SIGNOFF) run signoff/sod_array.toml --early $(BUILD)/sod_array/pnr/4_place.def --out $(BUILD)/signoff/ci_array_early
 
 FORCE:
