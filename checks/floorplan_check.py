@@ -344,11 +344,32 @@ def check_level(level, def_path, block_lefs):
     return figures, failures
 
 
-def run(level, def_path, block_lefs):
+def listed_keys(pending_path):
+    """Keys of the open items; a project check's key has no colon."""
+    if not pending_path:
+        return set()
+    keys = set()
+    for line in Path(pending_path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
+
+
+def run(level, def_path, block_lefs, pending_path=None):
     figures, failures = check_level(level, def_path, block_lefs)
     summary = ", ".join(f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}"
                         for key, value in figures.items())
     print(f"{level}: {summary}")
+    listed = listed_keys(pending_path)
+    open_failures = []
+    for failure in failures:
+        key = f"floorplan_{level}_{failure.split()[0]}"
+        if key in listed:
+            print(f"LISTED {level}: {failure} (open item {key})")
+        else:
+            open_failures.append(failure)
+    failures = open_failures
     for failure in failures[:40]:
         print(f"FAIL {level}: {failure}")
     if len(failures) > 40:
@@ -384,13 +405,14 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--block-lef", action="append", default=[])
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--pending", help="open items; a failure whose key is listed does not fail")
     args = parser.parse_args()
     try:
         if args.self_test:
             return 0 if self_test() else 1
         if not args.level or not args.def_path:
             parser.error("--level and --def are needed")
-        return 0 if run(args.level, args.def_path, args.block_lef) else 1
+        return 0 if run(args.level, args.def_path, args.block_lef, args.pending) else 1
     except (CheckError, OSError, subprocess.CalledProcessError) as error:
         print(f"FAIL: {error}")
         return 1

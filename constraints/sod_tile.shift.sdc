@@ -40,9 +40,9 @@ set_input_delay {*}$outside -min 0 $north_inputs
 
 # Scan chains
 # scan_in comes from the west tile's lock-up latch, which opens on the falling edge, so its
-# latest arrival is the falling edge plus 1.0 ns. Tile 0 takes it straight from the top port, so
-# the earliest is the rising edge.
-set_input_delay {*}$outside -max 3500 [get_ports scan_in*]
+# latest arrival is the falling edge plus 1.01 ns. With the 1.5 ns output delay this covers the
+# 5010 ps of a hop. Tile 0 takes it straight from the top port, so the earliest is the rising edge.
+set_input_delay {*}$outside -max 3510 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -420,29 +420,48 @@ The estimate is about 19,000 cells and 5,000 flops per tile, about
 
    * - region
      - first cut
+     - placed
      - contents
    * - tiles 0-15
      - 30 x 170 um, 2 um channels
+     - 30.35 x 171.18 um, 2.05 um channels, 32.4 um pitch
      - engine 0 in the upper half, engine 1 in the lower half, chain
        registers along the west and east edges, level-table copy and clock
        entry at the north edge
    * - north strip
      - full width x about 10 um
-     - register port, level table, reset and clock trunk
+     - 542.8 x 3.24 um (12 rows)
+     - register port, command crossing and level table at the east end,
+       reset and clock trunk, level-table broadcast
    * - west port column
      - about 2 um x tile height
+     - 2.16 x 171.18 um
      - input port registers in line with tile 0's sample pins
    * - east port column
      - about 4 um x tile height
-     - output port registers in line with tile 15's LLR pins and the whole
-       histogram
+     - 18.74 x 171.18 um
+     - output port registers in line with tile 15's LLR pins, the whole
+       histogram and the register port's bin read mux
 
-The die is then about 520 x 180 um, close to 3:1. Pins follow the data.
+The first cut gives a die of about 520 x 180 um. The placed die is
+543.9 x 179.3 um (3.03:1). Pins follow the data.
 Sample and LLR pins for symbols 0-15 lie along engine 0's half of the edge and
 symbols 16-31 along engine 1's. Tile pins on the west and east edges use M4,
 each east pin at exactly the y of its west twin, and north pins use M5.
+On the top's north edge ``clk``, ``rst_n`` and ``scan_en`` sit at the middle,
+and the register port's pins (``reg_*``, ``cfg_clk``, ``cfg_rst_n``) at the
+east end, over the logic they serve.
 Channels and columns carry no tile-to-tile logic, and the channels are
 placement blockages. All tiles are placed R0.
+
+The top's own rows hold about 2,630 um2 of cells in 5,390 um2, so they fill to
+49% against the 66% target. The strip is set by its wires, not its cells. The
+level-table broadcast, ``rst`` and ``scan_en`` run its whole length (about 100
+nets), and a trial global route overflows on 10 rows (9,505 gcell edges) where
+12 rows leave 361, all of them at the pin edges of tiles 0 and 15 and at the
+strip's east end. Eleven rows give no smaller die, because the die height
+snaps to 2.16 um. Filling the strip would need the histogram in it, which
+missed timing by 886 ps (run record runs/array_place_7.rst).
 
 Chain hold budget
 ~~~~~~~~~~~~~~~~~
@@ -518,8 +537,9 @@ without an exception.
 The chains shift at 5.0 ns. A tile's scan outputs leave through lock-up
 latches that open on the falling edge, so the hop to the next tile is half a
 period long. The output delay of 1.5 ns gives the east tile 1.0 ns after the
-falling edge to reach its pin, and the input delay of 3.5 ns (the falling edge
-plus 1.0 ns) gives the west tile 1.5 ns to its first scan flop. The latch holds
+falling edge to reach its pin, and the input delay of 3.51 ns (the falling edge
+plus 1.01 ns) gives the west tile 1.49 ns to its first scan flop. The two add
+up to the 5010 ps of a hop in shift mode, given below. The latch holds
 the data through the next rising edge, so hold at the neighbour has half a
 period of margin. Tile 0 takes ``scan_in`` straight from the top port, so the
 minimum input delay is 0. In functional mode the chains carry no data, but
@@ -559,7 +579,7 @@ period, and their sum again covers the hop
      - west
      - lock-up latch of tile *k* - 1, or the top's ``scan_in``
      - 0 / 712
-     - 0 / 3500
+     - 0 / 3510
    * - ``scan_out`` (output)
      - east
      - first scan flop of tile *k* + 1, or the top's ``scan_out``

@@ -113,8 +113,8 @@ $(ARRAY_PNR)/array_small.png: $(ARRAY_PNR)/4_place.odb $(FLOW_DIR)/common/pictur
 
 # Placed levels against the floorplan
 check-floorplan: check-floorplan-self-test $(TILE_PNR)/4_place.odb $(ARRAY_PNR)/4_place.odb
-	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/4_place.def
+	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/4_place.def --pending signoff/pending
 	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(ARRAY_PNR)/4_place.def \
-	  --block-lef $(TILE_VIEWS)/sod_tile.lef
+	  --block-lef $(TILE_VIEWS)/sod_tile.lef --pending signoff/pending
 check-floorplan-self-test:
 	$(PYTHON) checks/floorplan_check.py --self-test

@@ -18,3 +18,9 @@ array_place_9,2026-12-23,uncommitted,sod_array,place,-34.4,-34.4,-7.9,,,,,
 array_place_10,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.1,,,2652.1,47.6,21243
 array_place_11,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,,,2648.4,47.4,21243
 array_place_12,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,,,2645.5,47.4,21241
+array_place_13,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,16917,,2623.9,52.5,21159
+array_place_14,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,616,,2635.1,47.2,21151
+array_place_15,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.0,9505,,2634.4,49.8,21200
+array_place_16,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,15185,,2640.1,51.3,21131
+array_place_17,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.2,610,,2622.7,48.2,21084
+array_place_18,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,361,,2628.9,48.8,21105

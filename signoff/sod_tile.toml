@@ -97,7 +97,7 @@ input_ns = [0.0, 3.25]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 3.51]
 
 [[timing.port]]
 name = "scan_out*"

@@ -67,9 +67,12 @@ dict for {key insts} $members {
 }
 puts [format "cells of no region: %.1f um2 with scan" [expr {$own_area - $grouped}]]
 
-proc share {area} {
+proc share {area {target {}}} {
   global growth_share util_target
-  return [expr {$area * (1.0 + $growth_share) / $util_target}]
+  if {$target eq {}} {
+    set target $util_target
+  }
+  return [expr {$area * (1.0 + $growth_share) / $target}]
 }
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -77,7 +80,7 @@ proc snap_up {value step} {
 
 # Columns and tile row
 set west_width [snap_up [expr {max($west_least, [share [scan_area [dict get $members west]]] / $tile_height)}] $site_width]
-set east_width [snap_up [expr {max($east_least, [share [scan_area [dict get $members east]]] / $tile_height)}] $site_width]
+set east_width [snap_up [expr {max($east_least, [share [scan_area [dict get $members east]] $east_target] / $tile_height)}] $site_width]
 set tile_pitch [snap_up [expr {$tile_width + $tile_channel}] $tile_pitch_step]
 set channel [expr {$tile_pitch - $tile_width}]
 set tile_x0 [snap_up [expr {$core_margin + $west_width + $channel}] $tile_pitch_step]
@@ -165,21 +168,19 @@ foreach bterm [$block getBTerms] {
 spread_pins [dict get $leftovers west] $west_layer west $tile_top $core_y1
 spread_pins [dict get $leftovers east] $east_layer east $tile_top $core_y1
 
-set north {}
-foreach base {reg_addr reg_wdata reg_we reg_req rst_n cfg_rst_n} {
-  lappend north {*}[port_bits $base]
-}
-lappend north clk
-foreach base {cfg_clk scan_en reg_ack reg_rdata} {
-  lappend north {*}[port_bits $base]
-}
+# North pins: resets, clk and scan_en at the middle, the register port over its logic
+# The register port, the command crossing and the level table sit at the east end of the
+# strip, next to the bins, so their pins go there too. Pins at the middle would pull about
+# 70 register wires along the strip beside the level-table broadcast.
+set middle_pins [concat [port_bits rst_n] [port_bits clk] [port_bits scan_en]]
 set middle [expr {($core_margin + $core_x1) / 2.0}]
-set half [expr {[llength [lsearch -all -inline -not -exact $north clk]] / 2 * 0.864}]
-spread_pins [lrange $north 0 [expr {[lsearch -exact $north clk] - 1}]] $north_layer north \
-  [expr {$middle - $half - 0.5}] [expr {$middle - 0.5}]
-spread_pins clk $north_layer north [expr {$middle - 0.03}] [expr {$middle + 0.03}]
-spread_pins [lrange $north [expr {[lsearch -exact $north clk] + 1}] end] $north_layer north \
-  [expr {$middle + 0.5}] [expr {$middle + $half + 0.5}]
+spread_pins $middle_pins $north_layer north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+set register_pins {}
+foreach base {cfg_rst_n cfg_clk reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata} {
+  lappend register_pins {*}[port_bits $base]
+}
+set register_span [expr {[llength $register_pins] * $north_pin_pitch}]
+spread_pins $register_pins $north_layer north [expr {$core_x1 - $register_span}] $core_x1
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -9,9 +9,10 @@ set tile_pitch_step 0.432
 set tile_y_step 2.16
 
 # Own regions of the top, sized for its cells at the target
-# The north strip keeps its least height for the wires along it, and holds few
-# cells since the whole histogram moved into the east column, so the top's own
-# rows fill to well under the target.
+# The north strip keeps 12 rows for the level-table broadcast along it, since 11
+# rows cost timing for no smaller die and 10 rows overflow in a trial route. It
+# holds few cells, so the top's own rows fill to well under the target. The east
+# column is sized for 70% to take back some of that.
 set util_target 0.66
 set util_low 0.62
 set util_high 0.70
@@ -20,6 +21,7 @@ set core_margin 1.08
 set north_least 3.24
 set west_least 2.16
 set east_least 4.32
+set east_target 0.70
 set west_regex {^u_west_port\.}
 set east_regex {^(u_east_port|u_histogram)\.}
 set grow_passes 40
@@ -29,6 +31,7 @@ set tap_distance 25
 set west_layer M4
 set east_layer M4
 set north_layer M5
+set north_pin_pitch 0.432
 
 # Routing and grid
 set signal_layers M2-M7
