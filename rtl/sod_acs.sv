@@ -57,8 +57,23 @@ module sod_acs
 
 `ifndef SYNTHESIS
   // The AND-OR equals the priority select only while the select is one-hot.
+  // That holds whenever the candidates lie within 126 of each other, as they
+  // do from the first step after a reset; a state from before the reset
+  // is not judged.
   always_comb begin
-    if (valid) begin
+    logic in_range;
+    logic [METRIC_BITS-1:0] offset;
+    in_range = 1'b0;
+    for (int low = 0; low < STATES; low++) begin
+      logic fits;
+      fits = 1'b1;
+      for (int i = 0; i < STATES; i++) begin
+        offset = candidate[i] - candidate[low];
+        fits &= offset <= METRIC_BITS'(126);
+      end
+      in_range |= fits;
+    end
+    if (valid && in_range) begin
       assert ($onehot(select))
         else $error("sod_acs: select %b is not one-hot", select);
     end

@@ -19,6 +19,7 @@ module sod_capture
   output logic [TAG_BITS-1:0]                       smp_out_tag,
   output logic [WORD_BITS-1:0]                      smp_out_data,
   output logic [OVERLAP*SAMPLE_BITS-1:0]            tail_data,
+  output logic                                      tail_valid,
   output logic [SLOTS-1:0]                          slot_load,
   output logic [SLOTS-1:0][OVERLAP*SAMPLE_BITS-1:0] slot_tail,
   output logic [SLOTS-1:0][WORD_BITS-1:0]           slot_own,
@@ -34,7 +35,6 @@ module sod_capture
   logic capture;
 
   logic tail_clk;
-  logic tail_valid;
 
   logic pointer_clk;
   logic [SLOTS-1:0] slot_next;

@@ -13,6 +13,7 @@ module sod_engine_control
   input  logic                                      scan_en,
   input  logic [WORD_BITS-1:0]                      smp_data,
   input  logic [OVERLAP*SAMPLE_BITS-1:0]            tail_data,
+  input  logic                                      tail_valid,
   input  logic [SLOTS-1:0]                          slot_load,
   input  logic [SLOTS-1:0][OVERLAP*SAMPLE_BITS-1:0] slot_tail,
   input  logic [SLOTS-1:0][WORD_BITS-1:0]           slot_own,
@@ -170,10 +171,14 @@ module sod_engine_control
     bd_first_next = '0;
     bd_post_valid_next = '0;
     bd_sample_next = '0;
+    // A warm-up whose neighbour word is missing would only be thrown away,
+    // so it does not run. The first forward step then takes the tail flag
+    // before the slot holds it.
     for (int h = 0; h < HALVES; h++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        fw_first_next[h % ENGINES] |= token_start[h][s];
-        fw_valid_next[h % ENGINES] |= token_start[h][s] || |fw_token[h][s][FW_STEPS-2:0];
+        fw_first_next[h % ENGINES] |= token_start[h][s] && (h != 0 || tail_valid);
+        fw_valid_next[h % ENGINES] |= (token_start[h][s] && (h != 0 || tail_valid))
+                                      || (|fw_token[h][s][FW_STEPS-2:0] && (h != 0 || slot_tail_valid[s]));
         if (h < ENGINES) begin
           fw_sample_next[h % ENGINES] |= {SAMPLE_BITS{token_start[h][s]}}
                                          & incoming_word[h * SUB_BLOCK * SAMPLE_BITS +: SAMPLE_BITS];
@@ -194,8 +199,9 @@ module sod_engine_control
                                          & slot_word[s][(h * SUB_BLOCK + FD_BASE + i) * SAMPLE_BITS +: SAMPLE_BITS];
         end
 
-        bw_first_next[h % ENGINES] |= fd_token[h][s][BW_TAP];
-        bw_valid_next[h % ENGINES] |= fd_token[h][s][BW_TAP] || |bw_token[h][s][BW_STEPS-2:0];
+        bw_first_next[h % ENGINES] |= fd_token[h][s][BW_TAP] && (h != LAST_HALF || slot_head_valid[s]);
+        bw_valid_next[h % ENGINES] |= (fd_token[h][s][BW_TAP] || |bw_token[h][s][BW_STEPS-2:0])
+                                      && (h != LAST_HALF || slot_head_valid[s]);
         for (int i = 0; i < BW_STEPS; i++) begin
           bw_sample_next[h % ENGINES] |= {SAMPLE_BITS{i == 0 ? fd_token[h][s][BW_TAP] : bw_token[h][s][i-1]}}
                                          & slot_word[s][(h * SUB_BLOCK + BW_BASE - i) * SAMPLE_BITS +: SAMPLE_BITS];
@@ -302,7 +308,16 @@ module sod_engine_control
   end
 
 `ifndef SYNTHESIS
-  slot_in_use : assert property (@(posedge clk) disable iff (rst) (slot_load & slot_busy) == '0)
+  // Checks start once a reset has reached the tile.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slot_in_use : assert property (@(posedge clk) disable iff (rst || !reset_seen) (slot_load & slot_busy) == '0)
     else $error("sample slot loaded while its word is still in use");
 `endif
 

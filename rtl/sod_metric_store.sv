@@ -65,13 +65,16 @@ module sod_metric_store
   assign read_metric = word[read_address];
 
 `ifndef SYNTHESIS
-  // Every word must be read before the next job writes it again.
+  // Every word must be read before the next job writes it again. Checks
+  // start once a reset has reached the tile.
   logic [SUB_BLOCK-1:0] unread;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       unread <= '0;
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       if (read_valid) begin
         assert (unread[read_address])
           else $error("sod_metric_store: address %0d read before it was written", read_address);

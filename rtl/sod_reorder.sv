@@ -71,7 +71,16 @@ module sod_reorder
   end
 
 `ifndef SYNTHESIS
-  insert_free : assert property (@(posedge clk) disable iff (rst) !(insert && llr_in_valid))
+  // Checks start once a reset has reached the tile.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  insert_free : assert property (@(posedge clk) disable iff (rst || !reset_seen) !(insert && llr_in_valid))
     else $error("LLR insertion over a valid word from the west");
 `endif
 

@@ -32,6 +32,7 @@ module sod_tile
   logic [SLOTS-1:0][EDGE_BITS-1:0] slot_tail;
   logic [SLOTS-1:0][WORD_BITS-1:0] slot_own;
   logic [SLOTS-1:0][EDGE_BITS-1:0] slot_head;
+  logic tail_valid;
   logic [SLOTS-1:0] slot_tail_valid;
   logic [SLOTS-1:0] slot_head_valid;
 
@@ -84,6 +85,7 @@ module sod_tile
     .smp_out_tag    (smp_out_tag),
     .smp_out_data   (smp_out_data),
     .tail_data      (tail_data),
+    .tail_valid     (tail_valid),
     .slot_load      (slot_load),
     .slot_tail      (slot_tail),
     .slot_own       (slot_own),
@@ -99,6 +101,7 @@ module sod_tile
     .scan_en        (scan_en),
     .smp_data       (smp_out_data),
     .tail_data      (tail_data),
+    .tail_valid     (tail_valid),
     .slot_load      (slot_load),
     .slot_tail      (slot_tail),
     .slot_own       (slot_own),
