@@ -1,0 +1,73 @@
+# Clock skew at the flop clock pins of clk, inside each tile and across the array
+set check_name clock_skew
+set check_dir [file dirname [file normalize [info script]]]
+
+if {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST) ne ""} {
+  source $check_dir/flat_self_test.tcl
+  exit [run_self_test $check_dir/clock_skew.tcl]
+}
+
+source $check_dir/flat_design.tcl
+
+set tile_limit 60.0
+set array_limit 120.0
+
+# Before the tree the clock is ideal and every arrival is 0, which would pass without meaning
+if {!$clock_tree} {
+  cannot_run "no clock tree: clk drives [root_fanout clk] pins straight from its port (a tree has at most $unbuffered_limit there)"
+}
+
+# Arrival of the rising clock at every flop, midway between early and late
+set arrivals [dict create]
+set pins [all_registers -clock clk -edge_triggered -clock_pins]
+if {![llength $pins]} {
+  cannot_run "no flop on clk"
+}
+foreach pin $pins {
+  set name [get_full_name $pin]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    cannot_run "no clock arrival at $name"
+  }
+  set owner top
+  regexp {^(u_tile\[\d+\])/} $name -> owner
+  dict lappend arrivals $owner [list [expr {($early + $late) / 2.0}] $name]
+}
+
+set failures 0
+proc report_skew {label entries limit} {
+  global failures
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] low low_pin
+  lassign [lindex $sorted end] high high_pin
+  set skew [expr {$high - $low}]
+  set verdict [expr {$skew <= $limit ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%-22s flops %6d  arrival %6.1f to %6.1f ps  skew %6.1f ps  limit %.0f ps  %s  (earliest %s, latest %s)" \
+          $label [llength $entries] $low $high $skew $limit $verdict $low_pin $high_pin]
+  return $sorted
+}
+
+puts "clock_skew: corner $corner, $source_label, $clock_label"
+set everything {}
+foreach tile $tile_instances {
+  if {![dict exists $arrivals $tile]} {
+    cannot_run "$tile has no flop on clk"
+  }
+  report_skew "$tile" [dict get $arrivals $tile] $tile_limit
+  lappend everything {*}[dict get $arrivals $tile]
+}
+if {[dict exists $arrivals top]} {
+  lappend everything {*}[dict get $arrivals top]
+}
+report_skew "array (tiles and top)" $everything $array_limit
+
+if {$failures} {
+  puts "clock_skew: FAIL ($failures items)"
+  exit 1
+}
+puts "clock_skew: PASS"
+exit 0

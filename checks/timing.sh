@@ -1,0 +1,17 @@
+#!/bin/bash
+# Flat timing checks, one corner a session: checks/timing.sh flat_timing|clock_skew SS|FF|--self-test
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+case "${1:-}" in
+  flat_timing|clock_skew) ;;
+  *) echo "usage: checks/timing.sh flat_timing|clock_skew SS|FF|--self-test"; exit 1 ;;
+esac
+case "${2:-}" in
+  --self-test) export SELF_TEST=1 ;;
+  SS|FF) export CORNER=$2 ;;
+  *) echo "usage: checks/timing.sh flat_timing|clock_skew SS|FF|--self-test"; exit 1 ;;
+esac
+command -v openroad > /dev/null || { echo "$1: FAIL, cannot run: no openroad on PATH"; exit 1; }
+# The kit's Liberty files give thousands of warnings on output-pin timing groups
+cd "$root" && openroad -threads 2 -no_init -no_splash -exit "checks/$1.tcl" 2>&1 | grep -v 'STA-1212'
+exit "${PIPESTATUS[0]}"
