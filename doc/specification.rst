@@ -17,6 +17,47 @@ registered chain, so every word sees the same latency whichever tile owns it.
 Port and register tables are in the interface document (doc/interface.rst).
 This document gives the function, the cycle schedule and the physical plan.
 
+Implementation targets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - clocks
+     - ``clk`` 0.952 ns (1.05 GHz) at SS, 0.63 V, 100 C; ``cfg_clk`` 4.0 ns,
+       asynchronous; both 5.0 ns in scan shift
+   * - uncertainty
+     - setup 22 ps, hold 8 ps, on every clock in every mode
+   * - derates
+     - 5% early and late on cells and nets
+   * - port budgets
+     - ``in_*`` 380 ps input delay, ``out_*`` 420 ps output delay, ``reg_*``
+       2.0 ns both ways; every port 1.0 ns in shift
+   * - throughput and latency
+     - 32 symbols per cycle (33.6 GBd); at most 72 cycles, the same for every
+       word
+   * - threshold voltages
+     - LVT unrestricted, SLVT at most 28% of the cells of each level and of
+       the whole array
+   * - clock skew
+     - 60 ps inside a tile, 120 ps across the array
+   * - hold buffers
+     - under 7% of the cell area of each level
+   * - clock gating
+     - 90% of flops or more behind clock gates
+   * - scan
+     - full scan, at most 10,000 flops a chain
+   * - utilization
+     - 68% in the tiles, 66% in the top over its own regions
+   * - channels
+     - at most 10 um between tiles
+   * - layers
+     - tiles M1 to M6, top M1 to M7, M8 and M9 for power
+   * - static IR drop
+     - 3% per rail: 1% in the tile and 2% in the top
+
 Numbers and formats
 -------------------
 
