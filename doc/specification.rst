@@ -452,9 +452,13 @@ Physical plan
 First cut
 ~~~~~~~~~
 
-The estimate is about 19,000 cells and 5,000 flops per tile, about
-3,400 um2 of cells after repair, so 5,000 um2 at 68%. A tile of about
-30 x 170 um holds it. The synthesized area sets the final outline.
+The plan estimated about 19,000 cells and 5,000 flops per tile and 24,000
+cells in the top. The first synthesis gave 20,600 cells and 4,890 flops per
+tile and 17,000 cells in the top, 346,000 in all (runs/synth_counts.rst), and
+those are the planned sizes from here on. The placed tile holds about
+3,370 um2 of cells, so 4,980 um2 of core at 68%, which a core of
+30.35 x 222.5 um gives with its rows, taps and pin margins. The table below
+is the first cut that the synthesized area replaced.
 
 .. list-table::
    :header-rows: 1

@@ -130,3 +130,39 @@ Without them its ``sdc`` check fails on every such port.
 
 Not checked: the one-engine netlists were neither timed in the router nor
 proved, and no figure here has placement, wires or a clock tree.
+
+Recount at commit 3009d09
+-----------------------
+
+The histogram now registers clamped magnitudes rather than the one-hot
+decode, and warm-ups with a missing neighbour do not run. The same command
+(``make counts``, into a separate build folder) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ENGINES = 2
+     - ENGINES = 1
+   * - cells per tile
+     - 20,590
+     - 13,721
+   * - cells of the top
+     - 17,042
+     - 17,087
+   * - total (16 x tile + top)
+     - 346,482
+     - 236,623
+   * - cell area, total (um2)
+     - 47,673
+     - 33,534
+   * - flops, total
+     - 81,602
+     - 63,666
+   * - SLVT share, total
+     - 10.2%
+     - 10.3%
+
+Two engines come nearest the planned 328,000 cells (5.6% over, against
+28% under with one), so ``ENGINES`` stays at 2. The specification's planned
+sizes now read 20,600 cells a tile and 17,000 in the top.
