@@ -48,7 +48,10 @@ the second, and rows 9 and 10 were found while writing the specification.
      - Strip of about 10 um and columns of about 2 and 4 um, re-derived from
        the first synthesis.
      - The floorplan check (checks/floorplan_check.py) measures the top's
-       utilization over its own regions in CI.
+       utilization over its own regions in CI. Still open: the top's cells
+       came out at 2,630 um2 instead of 4,300, and the north strip is sized
+       by the level-table broadcast, so the top sits at 48.8% (run
+       array_place_18, listed in signoff/pending).
    * - 4
      - Chain hop between tiles 7 and 8 at FF: 5% OCV on about 150 ps of
        unshared clock path on each side adds about 15 ps, so all 583 chain
@@ -56,9 +59,11 @@ the second, and rows 9 and 10 were found while writing the specification.
      - medium
      - The hold budget includes OCV on the unshared clock path, and each
        chain input gets about one delay cell (about 1% of tile area).
-     - Flat timing of the full array with every tile's parasitics, hold at
-       FF on every tile-to-tile path, and the hold-buffer area check. Both
-       run from the first routed layout; not run yet.
+     - Flat timing of the full array (checks/flat_timing.tcl), hold at FF on
+       every tile-to-tile path, and the hold-buffer check
+       (checks/hold_buffers.py). On the placed layouts with estimated wires
+       and ideal clocks the chain hops meet hold with 39.6 ps; the run with
+       every tile's extracted parasitics waits for the routed top.
    * - 5
      - A commit raises the request and ``rst_n`` falls before the
        acknowledge returns. The cfg_clk side still holds the request, so the
@@ -68,8 +73,9 @@ the second, and rows 9 and 10 were found while writing the specification.
      - The cfg_clk side sees a synchronized copy of the clk reset, a commit
        is acknowledged only after the crossing's acknowledge returns, and
        every landed commit clears the default flag.
-     - Bench runs with ``rst_n`` asserted in every cycle of the commit
-       handshake and a commit written while clk is in reset.
+     - Bench run ``+test=reset_min`` sweeps ``rst_n`` over every clk cycle
+       of a commit handshake (60 offsets), and ``+test=registers`` writes a
+       commit while clk is in reset.
    * - 6
      - A window is done and ``rst_n`` falls. The bins clear two cycles later
        while the cfg_clk copy of done is still set, so a bin read can return
@@ -79,8 +85,8 @@ the second, and rows 9 and 10 were found while writing the specification.
        read qualifier lives in cfg_clk, is cleared by the start write and set
        by that window's done. A clk reset ends a running window and leaves a
        finished one readable.
-     - Bench run with ``rst_n`` in each cycle of the done handshake, followed
-       by bin reads.
+     - Bench run ``+test=reset_min`` sweeps ``rst_n`` over 39 offsets of a
+       window's done crossing, each followed by bin reads.
    * - 7
      - Word A, 9 idle cycles, word B. The plan marked B as a segment start
        and dropped A's tail, although the tile still held it.
@@ -112,8 +118,8 @@ the second, and rows 9 and 10 were found while writing the specification.
      - The ``cfg_rst_n`` minimum of 12 ns outlasts the clk side's drop of its
        acknowledge and the synchronizer's flush, and the port waits for the
        acknowledge to be low before it raises a new request.
-     - Bench run with ``cfg_rst_n`` in the middle of a commit handshake and
-       a commit in the first cycle after it.
+     - Bench run ``+test=reset_cfg``: ``cfg_rst_n`` 1 to 3 cycles into a
+       commit handshake, then a commit in the first cycle after it.
    * - 10
      - A word sampled in the first cycles after ``rst_n`` rises enters the
        port stage while the tiles are still in reset, and is lost.
@@ -121,5 +127,6 @@ the second, and rows 9 and 10 were found while writing the specification.
      - The top's clk logic uses a reset copy of the same depth as the tiles'
        own, so the whole domain leaves reset on one edge, the 5th after
        ``rst_n`` rises.
-     - Bench run that sends a word at the 5th clk edge after the reset and
-       checks it is decoded as the first word.
+     - Bench runs ``+test=reset_clk`` and ``+test=reset_min`` send a word at
+       the 5th clk edge after the reset and check that it is decoded as the
+       first word.
