@@ -267,7 +267,9 @@ Outcomes where requests meet
      - the register port clears its state, the shadow returns to the default,
        ``WINDOW_LENGTH`` to 0 and ``WINDOW_DONE`` to 0. A control write in
        progress is either carried out or dropped. The data stream keeps
-       running, and the table in use is kept
+       running, and the table in use is kept. A window that is running goes
+       on counting in the clk domain, but its done no longer sets
+       ``WINDOW_DONE``, so its bins stay unreadable until the next start
    * - both resets together
      - both domains start from reset; the default table is in use
    * - access in the first cycle after a reset
