@@ -115,6 +115,7 @@ $(eval $(call equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS)))
 # $(call own_check,KEY,COMMAND)
 own_check = $(2) || { grep -q '^$(1)[[:space:]]' signoff/pending && echo "listed miss: $(1)"; }
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-model ci-function ci-flow ci-early
 ci: ci-model ci-function ci-flow ci-early
@@ -124,8 +125,8 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-function:
-	$(SIGNOFF) run signoff/sod_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
-	$(SIGNOFF) run signoff/sod_array.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_array_function
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
+	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_array_function
 
 ci-flow:
 	$(MAKE) synth equiv check-sdc place
@@ -134,7 +135,7 @@ ci-flow:
 	$(call own_check,floorplan,$(MAKE) check-floorplan)
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/sod_tile.toml --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early
-	$(SIGNOFF) run signoff/sod_array.toml --early $(BUILD)/sod_array/pnr/4_place.def --out $(BUILD)/signoff/ci_array_early
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early
+	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_array/pnr/4_place.def --out $(BUILD)/signoff/ci_array_early
 
 FORCE:
