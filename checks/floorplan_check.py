@@ -383,7 +383,7 @@ def self_test():
     if not source.exists():
         print(f"FAIL self-test: {source} is missing; run make place-tile first")
         return False
-    generator = ROOT / "tests" / "cases" / "moved_pin.py"
+    generator = ROOT / "tests" / "cases" / "floorplan" / "moved_pin.py"
     with tempfile.TemporaryDirectory() as folder:
         bad = Path(folder) / "moved_pin.def"
         subprocess.run([sys.executable, str(generator), str(source), str(bad)], check=True)
