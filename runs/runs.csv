@@ -24,3 +24,7 @@ array_place_15,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.0,9505,,2634.4,
 array_place_16,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,15185,,2640.1,51.3,21131
 array_place_17,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.2,610,,2622.7,48.2,21084
 array_place_18,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,361,,2628.9,48.8,21105
+tile_cts_1,2026-12-23,uncommitted,sod_tile,cts,0.0,0.0,5.4,,,3678.0,73.9,26070
+tile_route_1,2026-12-23,uncommitted,sod_tile,route,0.0,0.0,4.2,0,0,3703.5,74.4,26530
+array_cts_1,2026-12-23,uncommitted,sod_array,cts,0.0,0.0,6.1,,,2799.5,52.0,22724
+array_route_1,2026-12-23,uncommitted,sod_array,route,0.0,0.0,6.8,0,0,2950.5,54.8,25072

@@ -1,0 +1,341 @@
+# sod_array clock trunk, trees of the top's own registers and post-tree repair
+set common [file dirname [file dirname [file normalize [info script]]]]/common
+source $common/setup.tcl
+set began [clock seconds]
+
+# Slow corner for setup, fast corner for hold, the tiles by their final views
+define_corners SS FF
+read_kit_lefs
+foreach lef [block_lefs] {
+  read_lef $lef
+}
+foreach corner {SS FF} {
+  foreach tag {R L SL} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${stamp}.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $::env(BLOCK_VIEWS)/${tile_master}_$corner.lib
+}
+# The placement's DEF, not its database, so the tiles take the final abstract
+# in place of the one that placement read
+read_def $results/4_place.def
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+read_timing_setup
+func_mode
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Fences released, as in the tile, since new clock and hold cells join no group
+# A pass of routability-driven placement then clears the crowding at the east
+# end of the north strip, where the placed top overflowed on M2 to M6 next to
+# tile 15.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+global_placement -incremental -routability_driven -density $place_density
+detailed_placement
+report_utilization spread
+
+set_wire_rc -clock -layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+proc iterm_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc iterm_y {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc add_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Trunk node over a list of {x iterm} tile pins, split in halves down to one tile
+proc add_trunk_node {pins input name} {
+  global trunk_buffer strip_y trunk_nodes
+  set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins]))}]
+  set node [add_clock_buffer $trunk_buffer clk_trunk_$name $x $strip_y $input]
+  set output [[$node findITerm Y] getNet]
+  lappend trunk_nodes [list $name $x $output]
+  if {[llength $pins] == 1} {
+    set iterm [lindex $pins 0 1]
+    $iterm disconnect
+    $iterm connect $output
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  add_trunk_node [lrange $pins 0 [expr {$half - 1}]] $output ${name}0
+  add_trunk_node [lrange $pins $half end] $output ${name}1
+}
+
+# Balanced binary trunk along the north strip
+# Each node is a buffer over the middle of the tiles below it, and the last
+# level drives one tile clk pin each. Tiles 7 and 8 share only the root, which
+# the chain hold budget allows for.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tiles $inst
+  }
+}
+set tile_top [[[lindex $tiles 0] getBBox] yMax]
+set strip_y [expr {($tile_top + [[$block getCoreArea] yMax]) / 2}]
+set strip_y [expr {$strip_y - $strip_y % 270}]
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins [lsort -integer -index 0 [lmap tile $tiles {
+  set iterm [$tile findITerm clk]
+  list [iterm_x $iterm] $iterm
+}]]
+set own_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] ne $tile_master} {
+    lappend own_pins $iterm
+  }
+}
+set trunk_nodes {}
+add_trunk_node $tile_pins $clock_net r
+puts "trunk: [llength $trunk_nodes] buffers for [llength $tile_pins] tiles"
+
+# Taps of the top's own registers
+# Registers west of the middle hang off the root through a west tap and the
+# rest through an east tap. Hung off the trunk halves, the tap wires lay over
+# the wires to the outer tile groups and slowed tiles 0 to 3 by 17 ps. A
+# repeater every 60 um carries each tap's clock from the root to the middle of
+# its registers, where the tap buffer drives the tree built below.
+set middle [expr {([iterm_x [[lindex $tiles 7] findITerm clk]] + [iterm_x [[lindex $tiles 8] findITerm clk]]) / 2}]
+set groups [dict create]
+foreach iterm $own_pins {
+  dict lappend groups [expr {[iterm_x $iterm] < $middle ? "west" : "east"}] $iterm
+}
+set root_net [[[$block findInst clk_trunk_r] findITerm Y] getNet]
+set root_x [lindex [lsearch -index 0 -inline $trunk_nodes r] 1]
+set repeater_distance [expr {60 * [$block getDbUnitsPerMicron]}]
+set taps {}
+dict for {side iterms} $groups {
+  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {iterm_x $iterm}]] / double([llength $iterms]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {iterm_y $iterm}]] / double([llength $iterms]))}]
+  set input $root_net
+  set hops [expr {int(ceil(abs($x - $root_x) / double($repeater_distance)))}]
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set hop_x [expr {round($root_x + ($x - $root_x) * double($hop) / $hops)}]
+    set repeater [add_clock_buffer $tap_buffer clk_tap_${side}_$hop $hop_x $strip_y $input]
+    set input [[$repeater findITerm Y] getNet]
+  }
+  set tap [add_clock_buffer $tap_buffer clk_tap_$side $x [expr {$y - $y % 270}] $input]
+  set output [[$tap findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend taps $side $tap
+  puts "tap $side: [llength $iterms] clock pins, $hops repeaters from the root"
+}
+
+global_connect
+
+# Trees behind the clock gates first, then under the taps and on cfg_clk
+# With the nets named, the trunk stays as built.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set cluster_options {-sink_clustering_max_diameter 15 -sink_clustering_size 24}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -max_skew 20 -max_slew 50 -apply_ndr none {*}$cluster_options
+set tap_nets [lmap {side tap} $taps {[[$tap findITerm Y] getNet] getName}]
+clock_tree_synthesis -clk_nets [concat $tap_nets cfg_clk] -buf_list $clock_buffers \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 50 -apply_ndr none {*}$cluster_options
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+func_mode
+estimate_parasitics -placement
+
+# Tile insertion delay at SS from the view, midway between its shortest and longest clock path
+proc tile_insertion {lib_file} {
+  set text [read [open $lib_file]]
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> row]} {
+      error "no ${kind}_clock_tree_path in $lib_file"
+    }
+    # the fourth index is a 20 ps slew at the clk pin
+    lappend values [lindex [split $row ,] 3]
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  sta::worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Register clock pins below a net, through the buffers and gates of the tree
+proc clock_sinks {net {depth 0}} {
+  if {$depth > 32} {
+    error "clock network below [$net getName] is deeper than 32 cells"
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    } elseif {$pin in {CLK clk}} {
+      lappend sinks [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return $sinks
+}
+
+# Each tap waits for the tiles: their registers see the clk pin's arrival plus
+# the tile's own insertion delay, so a chain of delay buffers ahead of the tap
+# brings the mean of its registers to the same time. Three rounds absorb the
+# error of the first guess at the delay of one buffer.
+set insertion [tile_insertion $::env(BLOCK_VIEWS)/${tile_master}_SS.lib]
+set tile_clock_pins [lmap entry $tile_pins {sta::db_to_sta_pin [lindex $entry 1]}]
+set last [dict create]
+set steps [dict create]
+foreach {side tap} $taps {
+  dict set steps $side 15.0
+}
+set tolerance 8.0
+for {set round 0} {$round < 4} {incr round} {
+  set target [expr {[mean_arrival $tile_clock_pins] + $insertion}]
+  foreach {side tap} $taps {
+    set sinks [clock_sinks [[$tap findITerm Y] getNet]]
+    set late [expr {$target - [mean_arrival $sinks]}]
+    if {[dict exists $last $side]} {
+      lassign [dict get $last $side] before added
+      if {$added > 0 && $before - $late > 1.0} {
+        dict set steps $side [expr {($before - $late) / $added}]
+      }
+    }
+    set count [expr {$late > $tolerance ? max(1, int(round($late / [dict get $steps $side]))) : 0}]
+    dict set last $side [list $late $count]
+    puts [format "tap %s round %d: %d registers, %.1f ps before the tiles, %d delay buffers of %.1f ps" \
+      $side $round [llength $sinks] $late $count [dict get $steps $side]]
+    set box [$tap getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [list [sta::db_to_sta_pin [$tap findITerm A]]] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name clk_delay_$side -net_name clk_delay_${side}_net
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Hold cells
+# The flow's dont-use bars every xp cell, which takes the HB delay cells too.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+set cts_setup_margin 10
+set hold_margin 5
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+
+# Port buffers
+# Sign-off wants each port that switches to meet only buffers, inverters or
+# registers. Hold repair has put delay cells on most inputs by now, and the
+# rest, such as ports on lock-up latches, clock gates or logic, get a buffer
+# here, kept by dont_touch from the buffer removal of later repairs. The clock
+# ports and scan_en, which case analysis holds, are left as they are.
+set buffered_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk scan_en}} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set plain 1
+  foreach iterm [$net getITerms] {
+    if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
+        && ![regexp {^(BUF|INV|HB|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set plain 0
+    }
+  }
+  if {!$plain} {
+    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [sta::db_net_to_sta $net] -buffer_name port_buffer]
+    incr buffered_ports
+  }
+}
+puts "ports: $buffered_ports buffered"
+
+detailed_placement
+check_placement -verbose
+
+# Report
+# Across the array the spread counts the tiles' registers by their clk pin
+# arrival and the shortest and longest clock paths of the tile view.
+set reports $results/reports
+file mkdir $reports
+estimate_parasitics -placement
+set summary [open $reports/5_cts_summary.txt w]
+foreach corner {SS FF} {
+  set line [format "%s setup_ps %.1f tns_ps %.1f hold_ps %.1f hold_tns_ps %.1f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  puts $line
+  puts $summary $line
+  report_clock_skew -corner $corner -include_internal_latency
+}
+set tile_arrivals [lmap pin $tile_clock_pins {get_property $pin arrival_max_rise}]
+set neighbour 0.0
+for {set index 1} {$index < [llength $tile_arrivals]} {incr index} {
+  set gap [expr {abs([lindex $tile_arrivals $index] - [lindex $tile_arrivals [expr {$index - 1}]])}]
+  set neighbour [expr {max($neighbour, $gap)}]
+}
+set tile_early [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $insertion - 22}]
+set tile_late [expr {[tcl::mathfunc::max {*}$tile_arrivals] + $insertion + 22}]
+set own [lmap pin [concat {*}[lmap {side tap} $taps {clock_sinks [[$tap findITerm Y] getNet]}]] {get_property $pin arrival_max_rise}]
+set early [expr {min($tile_early, [tcl::mathfunc::min {*}$own])}]
+set late [expr {max($tile_late, [tcl::mathfunc::max {*}$own])}]
+puts $summary [format "tile_pin_spread_ps %.1f" [expr {[tcl::mathfunc::max {*}$tile_arrivals] - [tcl::mathfunc::min {*}$tile_arrivals]}]]
+puts $summary [format "neighbour_skew_ps %.1f" $neighbour]
+puts $summary [format "own_register_spread_ps %.1f" [expr {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own]}]]
+puts $summary [format "array_spread_ps %.1f" [expr {$late - $early}]]
+close $summary
+puts [read [open $reports/5_cts_summary.txt]]
+report_checks -path_delay max -group_path_count 20 -corner SS -fields {slew capacitance fanout} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -corner FF -digits 1 > $reports/5_cts_hold.rpt
+global_connect
+report_utilization cts
+save_stage 5_cts
+puts "cts: [expr {[clock seconds] - $began}] s"
