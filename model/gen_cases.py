@@ -14,6 +14,7 @@ import sod_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 GAP_MAX = 254
+BIN_HALF = 1 << 16
 TERMINATOR = "ff" + "0" * 50
 
 
@@ -260,6 +261,22 @@ def case_short():
     return {"tables": {"": table}, "stream": model.stream_from_gaps([0] * len(words), words)}
 
 
+def case_equal_taps():
+    table = model.channel_table(7, 7)
+    words = Channel(1201, 1.0).words(table, 1000)
+    return {"tables": {"": table}, "stream": model.stream_from_gaps([0] * len(words), words)}
+
+
+def case_clean():
+    table = model.default_table()
+    words = Channel(909, 1.0).words(table, 1100)
+    stream = model.stream_from_gaps([0] * len(words), words)
+    outputs = model.run_stream(stream, table)
+    counts = model.histogram([llr for _, llr in outputs])
+    require(counts[-1] >= BIN_HALF + 2000, f"only {counts[-1]} saturated LLRs")
+    return {"tables": {"": table}, "stream": stream, "outputs": {"": outputs}}
+
+
 CASES_IN_ORDER = [
     ("workload", case_workload,
      "PAM4 through the default channel (main tap 6, post-cursor 3) with Gaussian noise, "
@@ -284,6 +301,12 @@ CASES_IN_ORDER = [
      "segment and 12 to 30 idle cycles between segments"),
     ("short", case_short,
      "the default channel, back to back, for the reset runs"),
+    ("equal_taps", case_equal_taps,
+     "main tap and post-cursor both 7 at a noise sigma of 1.0, back to back, so that "
+     "symbol sequences stay ambiguous and an error in a warm-up reaches the LLRs"),
+    ("clean", case_clean,
+     "the default channel at a noise sigma of 1.0, back to back, so that nearly every "
+     "LLR saturates and bin 31 passes 65,535 counts in one window"),
 ]
 
 

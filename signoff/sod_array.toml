@@ -31,9 +31,9 @@ load_ff = 2.0
 
 [[macro]]
 name = "sod_tile"
-lef = "build/sod_tile/views/sod_tile.lef"
+lef = "build/sod_tile/pnr/views/sod_tile.lef"
 gds = "build/sod_tile/pnr/final.gds"
-lib = { slow = "build/sod_tile/views/sod_tile_SS.lib", typical = "build/sod_tile/views/sod_tile_TT.lib", fast = "build/sod_tile/views/sod_tile_FF.lib" }
+lib = { slow = "build/sod_tile/pnr/views/sod_tile_SS.lib", typical = "build/sod_tile/pnr/views/sod_tile_TT.lib", fast = "build/sod_tile/pnr/views/sod_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -50,3 +50,8 @@ reason = "asynchronous resets of the two domains, each synchronized in its own d
 [[mutants.keep]]
 module = "sod_lockup"
 reason = "the lock-up latches carry only scan data, which the functional bench cannot observe on both RTL and netlists; scan shift through every chain is tested by its own simulation of the routed netlists"
+
+[[allow]]
+what = "latch"
+names = ["u_clk_chain_lockup*", "u_cfg_chain_lockup*"]
+reason = "lock-up latches at the scan chain outputs, transparent while the clock is low, so that a chain crossing to the next clock branch keeps hold"

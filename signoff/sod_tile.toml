@@ -118,3 +118,8 @@ reason = "scan flops are swapped in after the floorplan and stitched during plac
 [[mutants.keep]]
 module = "sod_lockup"
 reason = "the lock-up latches carry only scan data, which the functional bench cannot observe on both RTL and netlists; scan shift through every chain is tested by its own simulation of the routed netlists"
+
+[[allow]]
+what = "latch"
+names = ["g_lockup*"]
+reason = "lock-up latches at the scan chain outputs, transparent while the clock is low, so that a chain crossing to the next clock branch keeps hold"

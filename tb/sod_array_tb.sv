@@ -9,7 +9,8 @@ module sod_array_tb;
   // stream and register map
   localparam int LATENCY = 66;
   localparam int HEAD_WINDOW = 9;
-  localparam int MAX_LINES = 1024;
+  localparam int READABLE_FALL = 1;
+  localparam int MAX_LINES = 2048;
   localparam int MAX_EXITS = 8192;
   localparam int BINS = 32;
   localparam int NEVER = 32'h7FFF_FFFF;
@@ -241,6 +242,7 @@ module sod_array_tb;
   bit clk_judge;
   bit clk_in_reset;
   int clk_fall_edge;
+  real clk_fall_ns;
   int clk_rise_edge;
   int accept_edge;
 
@@ -343,7 +345,12 @@ module sod_array_tb;
   bit   after_command;
   bit   track_change;
 
-  always @(posedge reg_ack) ack_rise_edge = clk_edges;
+  real  ack_rise_ns;
+
+  always @(posedge reg_ack) begin
+    ack_rise_edge = clk_edges;
+    ack_rise_ns = $realtime;
+  end
   always @(negedge reg_ack) ack_fall_edge = clk_edges;
 
   always @(cfg_cb) begin
@@ -398,6 +405,7 @@ module sod_array_tb;
     rst_n = 1'b0;
     clk_in_reset = 1'b1;
     clk_fall_edge = clk_edges;
+    clk_fall_ns = $realtime;
     last_index = -1;
     while (flight.size() > 0 && flight[flight.size() - 1].in_edge + LATENCY >= clk_fall_edge + 5)
       void'(flight.pop_back());
@@ -1120,6 +1128,9 @@ module sod_array_tb;
     wait_window_done(lo + 40, "restart under traffic");
     check_window(lo, hi, 40, "restart under traffic");
     note($sformatf("%0d words exact", checked_words[0]));
+
+    // bin 31 passes 2^16, so the carry into the upper half is counted
+    test_case("clean", 1'b0, 1'b0);
   endtask
 
   // rst_n in mid-traffic: the words leaving in the four edges after the fall
@@ -1192,6 +1203,7 @@ module sod_array_tb;
   task automatic test_reset_cfg();
     int sent;
     int hold;
+    int base;
     logic [7:0] defaults [16];
 
     default_levels(defaults);
@@ -1292,6 +1304,39 @@ module sod_array_tb;
     end
     note($sformatf("commits in the first cycle after cfg_rst_n: %0d words on the default table, %0d on table B",
                    checked_words[0], checked_words[1]));
+
+    // A window running at cfg_rst_n still counts in the clk domain, but its
+    // done must not set WINDOW_DONE. The next start makes the bins readable.
+    base = exit_count;
+    start_window(80, "window over cfg_rst_n");
+    clk_step();
+    fork
+      send_words(100, 90, 1'b0, 1'b1);
+      begin
+        while (exit_count < base + 4) cfg_step();
+        reset_pulse(1'b0, 1'b1, MIN_RESET_NS);
+        cfg_until(cfg_rise_edge + 2);
+        reg_expect(ADDR_WINDOW_LENGTH, 32'h00FF_FFFF, 32'h0, "WINDOW_LENGTH after cfg_rst_n in a window");
+        expect_status(0, 1, 0, 0, "window running after cfg_rst_n");
+        if (exit_count >= base + 80) fail("bench: window over cfg_rst_n ended before the status read");
+      end
+    join
+    wait_drain();
+    cfg_wait(3);
+    expect_status(0, 0, 0, 0, "window over cfg_rst_n finished");
+    expect_bins_zero(4, "window over cfg_rst_n finished");
+
+    // One lead word gives the next window a known first word.
+    send_words(190, 1, 1'b0, 1'b1);
+    wait_drain();
+    base = exit_count;
+    start_window(6, "first window after cfg_rst_n");
+    clk_step();
+    send_words(191, 9, 1'b0, 1'b1);
+    wait_drain();
+    wait_window_done(base + 6, "first window after cfg_rst_n");
+    check_window(base, base, 6, "first window after cfg_rst_n");
+    note("window over cfg_rst_n unreadable, next window readable");
   endtask
 
   // minimum resets from a random start
@@ -1368,14 +1413,14 @@ module sod_array_tb;
     int commit_ack_edge;
     int commit_req_edge;
     int commit_done_edge;
+    real fall_ns;
+    real commit_ack_ns;
     int expect_b;
-    int gray;
     int flag;
     int base;
     int last_exit;
     int length;
     int readable;
-    int lost;
     int outcomes [2];
     bins_t counts;
     string detail;
@@ -1392,14 +1437,12 @@ module sod_array_tb;
     // length of an undisturbed commit, in clk cycles
     reg_command(COMMIT, 40);
     span = last_done_edge - last_req_edge;
-    gray = int'(3.0 * CFG_PERIOD_NS / clk_period_ns) + 7;
     note($sformatf("commit handshake takes %0d clk cycles", span));
     outcomes = '{0, 0};
 
-    // A reset well before the acknowledge delays the commit past the reset,
-    // and one after the acknowledge has fallen leaves the default table. In
-    // between, the crossing may still hold the command and carry it out once
-    // more, so either outcome is allowed if the flag and the table agree.
+    // A reset that falls before reg_ack rises is followed by the commit, and
+    // one that falls after it leaves the default table. The falls step by
+    // one clk cycle, so some land within a cycle of the acknowledge.
     for (int d = -6; d <= span + 16; d++) begin
       clear_scoreboard();
       reset_pulse(1'b1, 1'b0, MIN_RESET_NS);
@@ -1426,26 +1469,27 @@ module sod_array_tb;
           end
           clk_reset_fall();
           fall_edge = clk_fall_edge;
+          fall_ns = clk_fall_ns;
           #(MIN_RESET_NS);
           clk_reset_rise();
         end
       join
       commit_req_edge = last_req_edge;
       commit_ack_edge = ack_rise_edge;
+      commit_ack_ns = ack_rise_ns;
       commit_done_edge = ack_fall_edge;
       offset = fall_edge - commit_req_edge;
       wait_clk_ready();
       cfg_wait(4);
       read_status(status);
       flag = int'(status[DEFAULT_TABLE]);
-      if (fall_edge >= commit_done_edge) expect_b = 0;
-      else if (fall_edge < commit_ack_edge - gray) expect_b = 1;
-      else expect_b = (flag == 0) ? 1 : 0;
+      expect_b = (fall_ns < commit_ack_ns) ? 1 : 0;
       if (flag != 1 - expect_b)
         fail($sformatf("rst_n %0d cycles after the commit request (acknowledge %0d to %0d): DEFAULT_TABLE %0d, expected %0d",
                        offset, commit_ack_edge - commit_req_edge, commit_done_edge - commit_req_edge, flag, 1 - expect_b));
-      if (verbose) note($sformatf("commit sweep %0d: rst_n at %0d, acknowledge %0d to %0d, DEFAULT_TABLE %0d",
-                                  d, offset, commit_ack_edge - commit_req_edge, commit_done_edge - commit_req_edge, flag));
+      if (verbose) note($sformatf("commit sweep %0d: rst_n at %0d, acknowledge %0d to %0d, %0.3f ns after rst_n, DEFAULT_TABLE %0d",
+                                  d, offset, commit_ack_edge - commit_req_edge, commit_done_edge - commit_req_edge,
+                                  commit_ack_ns - fall_ns, flag));
       outcomes[expect_b]++;
       table_before = expect_b;
       table_after = expect_b;
@@ -1457,8 +1501,10 @@ module sod_array_tb;
     end
     note($sformatf("commit sweep: %0d outcomes on the default table, %0d on table B", outcomes[0], outcomes[1]));
 
-    // A reset that loses the window's last word leaves it unreadable, and
-    // one well after the done crossing leaves it readable.
+    // The window stays readable exactly when rst_n falls after the edge that
+    // follows the one putting its last word on out_valid. An earlier fall
+    // reaches the histogram before that word is counted. Words sent after
+    // the reset must neither finish the cut window nor change a finished one.
     length = 6;
     reg_write(ADDR_WINDOW_LENGTH, 32'(length));
     outcomes = '{0, 0};
@@ -1483,13 +1529,11 @@ module sod_array_tb;
         end
       join
       wait_clk_ready();
+      send_words(0, 4, 1'b0, 1'b1);
       wait_drain();
       cfg_wait(4);
       read_status(status);
-      lost = (last_exit >= fall_edge + 5) ? 1 : 0;
-      if (lost == 1) readable = 0;
-      else if (fall_edge >= last_exit + 30) readable = 1;
-      else readable = int'(status[WINDOW_DONE]);
+      readable = (fall_edge >= last_exit + READABLE_FALL) ? 1 : 0;
       if (status[WINDOW_RUNNING] !== 1'b0 || status[WINDOW_DONE] !== 1'(readable))
         fail($sformatf("rst_n %0d cycles after the window's last word: STATUS 0x%08h, WINDOW_DONE should be %0d",
                        fall_edge - last_exit, status, readable));
@@ -1500,6 +1544,8 @@ module sod_array_tb;
       end else begin
         expect_bins_zero(8, $sformatf("rst_n %0d cycles after the window's last word", fall_edge - last_exit));
       end
+      if (verbose) note($sformatf("window sweep %0d: rst_n after edge %0d of the last word, WINDOW_DONE %0d",
+                                  d, fall_edge - last_exit, int'(status[WINDOW_DONE])));
       outcomes[readable]++;
     end
     note($sformatf("window sweep: %0d unreadable, %0d readable", outcomes[0], outcomes[1]));
@@ -1592,7 +1638,10 @@ module sod_array_tb;
       "gaps":        test_case("gaps", 1'b1, 1'b0);
       "saturate":    test_case("saturate", 1'b0, 1'b0);
       "ties":        test_case("ties", 1'b0, 1'b0);
-      "levels":      test_case("levels", 1'b0, 1'b0);
+      "levels": begin
+        test_case("levels", 1'b0, 1'b0);
+        test_case("equal_taps", 1'b0, 1'b0);
+      end
       "segments":    test_case("segments", 1'b0, 1'b0);
       "levelchange": test_levelchange();
       "registers":   test_registers();
