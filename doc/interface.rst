@@ -256,7 +256,11 @@ Outcomes where requests meet
      - the clk domain clears its valids, words in flight are lost, the table
        in use returns to the default and ``DEFAULT_TABLE`` is set. A running
        window ends without done and its bins stay unreadable; a finished
-       window stays readable. The register port keeps working, and a control
+       window stays readable. Counting from edge *E*, at which the window's
+       last word is first on ``out_valid``, a fall of ``rst_n`` after edge
+       *E* + 1 or later leaves the window readable, and one after edge *E*
+       or earlier ends it unreadable (exact in simulation with ``rst_n``
+       changed between edges). The register port keeps working, and a control
        write waits until the clk domain leaves reset
    * - commit request pending at ``rst_n``
      - if ``rst_n`` falls before the commit's ``reg_ack`` rises, the commit
