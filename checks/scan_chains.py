@@ -11,7 +11,7 @@ import design_db
 from design_db import CheckError, TILES
 
 MAX_FLOPS = 10000
-BUFFER_DEPTH = 8
+BUFFER_DEPTH = 64
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 FIRST_STAGE = re.compile(r"stage1_q")
