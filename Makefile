@@ -133,6 +133,8 @@ ci-flow:
 	python3 checks/placed_timing.py --self-test
 	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
 	$(call own_check,floorplan,$(MAKE) check-floorplan)
+	$(MAKE) route finish-tile finish-array
+	bash checks/scan_shift/run.sh
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early
