@@ -1,30 +1,32 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells
-tile_place_1,2026-12-23,uncommitted,sod_tile,place,-323.5,-131263.8,-20.7,,,4351.3,67.0,30940
-tile_place_2,2026-12-23,uncommitted,sod_tile,place,-122.1,-2975.5,-18.2,,,4450.3,68.5,32516
-array_place_1,2026-12-23,uncommitted,sod_array,place,-1968.0,-127524.4,-7.9,,,3402.8,47.5,25231
-tile_place_3,2026-12-23,uncommitted,sod_tile,place,-73.3,-1735.9,-18.2,,,3364.8,67.6,
-array_place_2,2026-12-23,uncommitted,sod_array,place,-1366.8,-76277.8,-7.9,,,3461.4,65.7,
-tile_place_4,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.1,,,3372.5,67.7,23758
-tile_place_5,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.2,,,,,
-tile_place_6,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.1,,,3370.8,67.7,23754
-tile_place_7,2026-12-23,uncommitted,sod_tile,place,0.0,0.0,-18.1,,,3369.9,67.7,23758
-array_place_3,2026-12-23,uncommitted,sod_array,place,-1276.0,-86815.8,-10.2,,,4225.9,70.9,32729
-array_place_4,2026-12-23,uncommitted,sod_array,place,-2210.4,-68754.6,-8.2,,,4166.6,69.9,31862
-array_place_5,2026-12-23,uncommitted,sod_array,place,-3703.6,-1051103.9,-7.9,,,3536.7,63.5,26157
-array_place_6,2026-12-23,uncommitted,sod_array,place,-25.9,-37.0,-8.0,,,2650.1,46.4,21302
-array_place_7,2026-12-23,uncommitted,sod_array,place,-886.2,-57630.8,-7.9,,,3255.4,63.9,27019
-array_place_8,2026-12-23,uncommitted,sod_array,place,-28.4,-66.1,-7.9,,,2654.5,47.7,21319
-array_place_9,2026-12-23,uncommitted,sod_array,place,-34.4,-34.4,-7.9,,,,,
-array_place_10,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.1,,,2652.1,47.6,21243
-array_place_11,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,,,2648.4,47.4,21243
-array_place_12,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,,,2645.5,47.4,21241
-array_place_13,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,16917,,2623.9,52.5,21159
-array_place_14,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,616,,2635.1,47.2,21151
-array_place_15,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.0,9505,,2634.4,49.8,21200
-array_place_16,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.1,15185,,2640.1,51.3,21131
-array_place_17,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-9.2,610,,2622.7,48.2,21084
-array_place_18,2026-12-23,uncommitted,sod_array,place,0.0,0.0,-8.9,361,,2628.9,48.8,21105
-tile_cts_1,2026-12-23,uncommitted,sod_tile,cts,0.0,0.0,5.4,,,3678.0,73.9,26070
-tile_route_1,2026-12-23,uncommitted,sod_tile,route,0.0,0.0,4.2,0,0,3703.5,74.4,26530
-array_cts_1,2026-12-23,uncommitted,sod_array,cts,0.0,0.0,6.1,,,2799.5,52.0,22724
-array_route_1,2026-12-23,uncommitted,sod_array,route,0.0,0.0,6.8,0,0,2950.5,54.8,25072
+tile_place_1,2026-12-23,29bd8c2,sod_tile,place,-323.5,-131263.8,-20.7,,,4351.3,67.0,30940
+tile_place_2,2026-12-23,29bd8c2,sod_tile,place,-122.1,-2975.5,-18.2,,,4450.3,68.5,32516
+array_place_1,2026-12-23,29bd8c2,sod_array,place,-1968.0,-127524.4,-7.9,,,3402.8,47.5,25231
+tile_place_3,2026-12-23,29bd8c2,sod_tile,place,-73.3,-1735.9,-18.2,,,3364.8,67.6,
+array_place_2,2026-12-23,29bd8c2,sod_array,place,-1366.8,-76277.8,-7.9,,,3461.4,65.7,
+tile_place_4,2026-12-23,8465010,sod_tile,place,0.0,0.0,-18.1,,,3372.5,67.7,23758
+tile_place_5,2026-12-23,8465010,sod_tile,place,0.0,0.0,-18.2,,,,,
+tile_place_6,2026-12-23,8465010,sod_tile,place,0.0,0.0,-18.1,,,3370.8,67.7,23754
+tile_place_7,2026-12-23,8465010,sod_tile,place,0.0,0.0,-18.1,,,3369.9,67.7,23758
+array_place_3,2026-12-23,8465010,sod_array,place,-1276.0,-86815.8,-10.2,,,4225.9,70.9,32729
+array_place_4,2026-12-23,8465010,sod_array,place,-2210.4,-68754.6,-8.2,,,4166.6,69.9,31862
+array_place_5,2026-12-23,8465010,sod_array,place,-3703.6,-1051103.9,-7.9,,,3536.7,63.5,26157
+array_place_6,2026-12-23,8465010,sod_array,place,-25.9,-37.0,-8.0,,,2650.1,46.4,21302
+array_place_7,2026-12-23,8465010,sod_array,place,-886.2,-57630.8,-7.9,,,3255.4,63.9,27019
+array_place_8,2026-12-23,8465010,sod_array,place,-28.4,-66.1,-7.9,,,2654.5,47.7,21319
+array_place_9,2026-12-23,8465010,sod_array,place,-34.4,-34.4,-7.9,,,,,
+array_place_10,2026-12-23,8465010,sod_array,place,0.0,0.0,-8.1,,,2652.1,47.6,21243
+array_place_11,2026-12-23,8465010,sod_array,place,0.0,0.0,-8.9,,,2648.4,47.4,21243
+array_place_12,2026-12-23,8465010,sod_array,place,0.0,0.0,-9.1,,,2645.5,47.4,21241
+array_place_13,2026-12-23,4de80f4,sod_array,place,0.0,0.0,-9.1,16917,,2623.9,52.5,21159
+array_place_14,2026-12-23,4de80f4,sod_array,place,0.0,0.0,-8.9,616,,2635.1,47.2,21151
+array_place_15,2026-12-23,4de80f4,sod_array,place,0.0,0.0,-9.0,9505,,2634.4,49.8,21200
+array_place_16,2026-12-23,4de80f4,sod_array,place,0.0,0.0,-9.1,15185,,2640.1,51.3,21131
+array_place_17,2026-12-23,4de80f4,sod_array,place,0.0,0.0,-9.2,610,,2622.7,48.2,21084
+array_place_18,2026-12-23,4de80f4,sod_array,place,0.0,0.0,-8.9,361,,2628.9,48.8,21105
+tile_cts_1,2026-12-23,0a29c0f,sod_tile,cts,0.0,0.0,5.4,,,3678.0,73.9,26070
+tile_route_1,2026-12-23,0a29c0f,sod_tile,route,0.0,0.0,4.2,0,0,3703.5,74.4,26530
+array_cts_1,2026-12-23,0a29c0f,sod_array,cts,0.0,0.0,6.1,,,2799.5,52.0,22724
+array_route_1,2026-12-23,0a29c0f,sod_array,route,0.0,0.0,6.8,0,0,2950.5,54.8,25072
+tile_route_2,2026-12-23,9b05407,sod_tile,final,35.1,0.0,4.6,0,0,3657.6,74.4,24954
+array_route_2,2026-12-23,9b05407,sod_array,final,85.7,0.0,6.0,0,0,,,
