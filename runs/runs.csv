@@ -28,5 +28,5 @@ tile_cts_1,2026-12-23,0a29c0f,sod_tile,cts,0.0,0.0,5.4,,,3678.0,73.9,26070
 tile_route_1,2026-12-23,0a29c0f,sod_tile,route,0.0,0.0,4.2,0,0,3703.5,74.4,26530
 array_cts_1,2026-12-23,0a29c0f,sod_array,cts,0.0,0.0,6.1,,,2799.5,52.0,22724
 array_route_1,2026-12-23,0a29c0f,sod_array,route,0.0,0.0,6.8,0,0,2950.5,54.8,25072
-tile_route_2,2026-12-23,9b05407,sod_tile,final,35.1,0.0,4.6,0,0,3657.6,74.4,24954
-array_route_2,2026-12-23,9b05407,sod_array,final,85.7,0.0,6.0,0,0,,,
+tile_route_2,2026-12-23,9b05407,sod_tile,final,0.0,0.0,4.6,0,0,3657.6,74.4,24954
+array_route_2,2026-12-23,9b05407,sod_array,final,0.0,0.0,6.0,0,0,,,
