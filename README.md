@@ -14,8 +14,8 @@ LLR-magnitude histogram. It has about 346,000 cells.
 ## Targets and results
 
 Figures come from the runs named in runs/ at commit 954f184. The
-design is not signed off. The tile has had a full sign-off run, the array
-only its constraint, bench, mutant and coverage checks.
+array is not signed off. The tile passes a full sign-off run (SIGNOFF PASS);
+the array has had only its constraint, bench, mutant and coverage checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -23,13 +23,13 @@ only its constraint, bench, mutant and coverage checks.
 | latency | at most 72 cycles, equal for every word | 66 cycles for all 600 words | bench `+test=workload` |
 | bench against the model | every run bit for bit | 12 of 12 runs pass in 27 s | `tb/run_bench.sh`, sign-off bench check |
 | line and branch coverage | 90% | 100% and 100% (tile), pass (array) | sign-off coverage check |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 26 of 30 / 19 of 20; array 25 of 30 / 17 of 20 (open) | sign-off mutants check |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 26 of 30 / 19 of 20 (pass); array 25 of 30 / 17 of 20 (open) | sign-off mutants check |
 | cells | about 328,000 | 346,482 (20,590 a tile, 17,042 in the top) | runs/synth_counts.rst |
 | placed WNS at SS, func | at least -48 ps | tile +72.8 ps, top -28.1 ps | CI flow, tile_place_7 and array_place_18 |
 | routed setup / hold, tile | 0 / 0 ps | +35.1 ps at SS / +4.6 ps at FF | tile_route_1 (rebuilt at the figures' commit) |
 | routed setup / hold, top | 0 / 0 ps | +85.7 ps at SS / +6.0 ps at FF, tile by its views | array_route_1 (rebuilt) |
 | router DRC, overflow | 0 | 0 and 0 at both levels | tile_route_1, array_route_1 |
-| skew inside a tile | 60 ps | 23 to 32 ps | tile_route_1, sign-off clocks check |
+| skew inside a tile | 60 ps | 26.6 ps | runs/tile_signoff_1.rst |
 | skew across the array | 120 ps | about 90 ps estimated from the views | array_cts_1; flat measurement not run |
 | SLVT share | at most 28% of cells | 2.5% of the array's placed cells | checks/vt_share.py |
 | hold buffers | under 7% of cell area | 0.02% of the tile's placed area | checks/hold_buffers.py |
@@ -39,7 +39,7 @@ only its constraint, bench, mutant and coverage checks.
 | top utilization | 66% over its own regions | 48.8% (open) | array_place_18 |
 | channels | at most 10 um | 2.05 um, placement blockages | checks/floorplan_check.py |
 | static IR drop | 1% tile, 2% top | tile 0.17%; top not run | sign-off ir check (tile) |
-| tile sign-off | SIGNOFF PASS | every layout, timing, deck and function check passes; rtl and record open | build/signoff/full_tile |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (setup +51 ps at SS, hold +4.2 ps at FF, 5.4 mW) | runs/tile_signoff_1.rst |
 | array sign-off | SIGNOFF PASS | early checks pass; the full run has not been made | CI early run |
 
 
