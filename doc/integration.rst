@@ -47,4 +47,6 @@ Hand-off views
 
 The hand-off is the array GDS and netlist, the tile's LEF abstract and
 Liberty views at SS, TT and FF, the SDCs of both modes, and the SPEF of each
-level. ``make handoff`` builds them into build/handoff/.
+level. ``make finish-tile finish-array`` builds the GDS, netlists and tile
+views under build/sod_tile/pnr/ and build/sod_array/pnr/; a target that
+collects them with the SPEFs into one hand-off folder does not exist yet.
