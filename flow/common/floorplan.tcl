@@ -182,12 +182,37 @@ proc grow_members {members growing passes} {
         lappend joins $inst [lindex $keys 0]
       }
     }
-    if {$joins eq {}} {
-      break
+    # a cell whose neighbour joins another region in the same pass is shared
+    # logic (such as terms of the level table that both engines read): it and
+    # that neighbour stay out, so that no net spans two fences
+    set joining [dict create {*}$joins]
+    set shared [dict create]
+    dict for {inst key} $joining {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $joining $neighbour] && [dict get $joining $neighbour] ne $key} {
+            dict set shared $inst 1
+            dict set shared $neighbour 1
+          }
+        }
+      }
     }
-    foreach {inst key} $joins {
+    set joined 0
+    dict for {inst key} $joining {
+      if {[dict exists $shared $inst]} {
+        continue
+      }
       dict set owner $inst $key
       dict lappend members $key $inst
+      incr joined
+    }
+    if {$joined == 0} {
+      break
     }
   }
   return $members
