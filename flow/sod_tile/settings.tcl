@@ -8,7 +8,7 @@ set tile_width 30.4
 set util_target 0.68
 set util_low 0.62
 set util_high 0.70
-set growth_share 0.05
+set growth_share 0.16
 set core_margin 0.54
 set tap_distance 25
 
