@@ -130,11 +130,15 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 corner_slacks extracted
 puts "extracted: [limit_violations] slew and load violations"
-if {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min] < 0 || [limit_violations] > 0} {
+# Hold keeps a margin on extracted wires too, since flat timing of the array
+# reads hold inside a tile a few ps worse than the tile alone.
+set routed_hold_margin 4
+if {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min] < $routed_hold_margin
+    || [limit_violations] > 0} {
   unset_case_analysis [get_ports scan_en]
   repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 0 -skip_hold
   func_mode
-  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 0
+  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $routed_hold_margin
   corner_slacks repaired
   set violations [count_violations $drc_report]
   set faults [wiring_faults]
