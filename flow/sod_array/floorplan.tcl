@@ -123,6 +123,23 @@ for {set index 0} {$index <= $tile_count} {incr index} {
 make_region west_port [list $core_margin $tile_y [expr {$tile_x0 - $channel}] $tile_top] [dict get $members west]
 make_region east_port [list $east_x0 $tile_y $core_x1 $tile_top] [dict get $members east]
 
+# The level-table broadcast registers sit at the middle of the strip, so that
+# neither end of the broadcast is more than half the row of tiles away. Left
+# free, the placer pulls them to the table at the east end.
+set broadcast {}
+foreach inst [$block getInsts] {
+  if {[regexp $broadcast_regex [plain_name [$inst getName]]]} {
+    lappend broadcast $inst
+  }
+}
+if {$broadcast eq {}} {
+  error "no cells match $broadcast_regex"
+}
+set broadcast_width [snap_up [expr {[share [scan_area $broadcast]] / ($core_y1 - $tile_top)}] $site_width]
+set middle [expr {($core_margin + $core_x1) / 2.0}]
+make_region broadcast [list [expr {$middle - $broadcast_width / 2.0}] $tile_top \
+  [expr {$middle + $broadcast_width / 2.0}] $core_y1] $broadcast
+
 # Pins in line with the tile pins they feed or take
 proc tile_pin_y {inst pin} {
   global dbu
@@ -173,7 +190,6 @@ spread_pins [dict get $leftovers east] $east_layer east $tile_top $core_y1
 # strip, next to the bins, so their pins go there too. Pins at the middle would pull about
 # 70 register wires along the strip beside the level-table broadcast.
 set middle_pins [concat [port_bits rst_n] [port_bits clk] [port_bits scan_en]]
-set middle [expr {($core_margin + $core_x1) / 2.0}]
 spread_pins $middle_pins $north_layer north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
 set register_pins {}
 foreach base {cfg_rst_n cfg_clk reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata} {

@@ -24,6 +24,7 @@ set east_least 4.32
 set east_target 0.70
 set west_regex {^u_west_port\.}
 set east_regex {^(u_east_port|u_histogram)\.}
+set broadcast_regex {^u_level_table\.(level_broadcast_q|broadcast_load_q|u_broadcast_gate)}
 set grow_passes 40
 set tap_distance 25
 
