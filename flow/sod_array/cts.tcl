@@ -272,8 +272,10 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 
 # Port buffers
-# Sign-off wants each port that switches to meet only buffers, inverters or
-# registers. Hold repair has put delay cells on most inputs by now, and the
+# Sign-off wants each input that switches to meet only buffers or inverters,
+# and each output to come from those or a register. A synchronizer's first
+# stage on an input port counts as logic. Hold repair has put delay cells on
+# most inputs by now, and the
 # rest, such as ports on lock-up latches, clock gates or logic, get a buffer
 # here, kept by dont_touch from the buffer removal of later repairs. The clock
 # ports and scan_en, which case analysis holds, are left as they are.
@@ -286,8 +288,9 @@ foreach bterm [$block getBTerms] {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set plain 1
   foreach iterm [$net getITerms] {
+    set allowed [expr {$input ? {^(BUF|INV|HB)} : {^(BUF|INV|HB|SDF|DFF)}}]
     if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
-        && ![regexp {^(BUF|INV|HB|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        && ![regexp $allowed [[[$iterm getInst] getMaster] getName]]} {
       set plain 0
     }
   }
