@@ -40,10 +40,10 @@ $(2)/6_route.odb: $(2)/6_route.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
 	  $(PNR_BACKEND_RUN) -log $(2)/6_route.log $(FLOW_DIR)/$(1)/route.tcl
 	@test -s $$@
-$(2)/7_final.odb $(2)/final.def $(2)/final.v &: $(2)/7_final.inputs
+$(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_final.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
 	  $(PNR_BACKEND_RUN) -log $(2)/7_final.log $(FLOW_DIR)/$(1)/finish.tcl
-	@for file in $(2)/7_final.odb $(2)/final.def $(2)/final.v; do test -s $$$$file || { echo "no $$$$file"; exit 1; }; done
+	@for file in $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef; do test -s $$$$file || { echo "no $$$$file"; exit 1; }; done
 
 # Layout of the level with the layouts of its cells merged in
 # The technology file names its LEFs relative to the DEF, so the run gets a
@@ -87,8 +87,8 @@ $(eval $(call backend_stages,sod_array,$(ARRAY_PNR),$(ARRAY_NETLIST),$(ARRAY_PNR
 
 cts-tile: $(TILE_PNR)/5_cts.odb
 route-tile: $(TILE_PNR)/6_route.odb
-finish-tile: $(TILE_PNR)/final.gds $(TILE_PNR)/final.v $(TILE_FINAL_VIEW_FILES)
+finish-tile: $(TILE_PNR)/final.gds $(TILE_PNR)/final.v $(TILE_PNR)/final.spef $(TILE_FINAL_VIEW_FILES)
 cts-array: $(ARRAY_PNR)/5_cts.odb
 route-array: $(ARRAY_PNR)/6_route.odb
-finish-array: $(ARRAY_PNR)/final.gds $(ARRAY_PNR)/final.v
+finish-array: $(ARRAY_PNR)/final.gds $(ARRAY_PNR)/final.v $(ARRAY_PNR)/final.spef
 route: route-tile route-array

@@ -77,6 +77,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $results/final.v
+write_spef $results/final.spef
 puts "finish: [expr {[clock seconds] - $began}] s"
 if {$violations > 0 || $faults > 0} {
   error "$violations rule violations and $faults wiring faults after fill"

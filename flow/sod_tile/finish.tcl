@@ -123,6 +123,7 @@ if {[info exists ::env(CORNER)]} {
     }
   }
   write_verilog -remove_cells $physical $results/final.v
+  write_spef $results/final.spef
   puts "finish: [expr {[clock seconds] - $began}] s"
   if {$violations > 0 || $faults > 0} {
     error "$violations rule violations and $faults wiring faults after fill"
