@@ -180,13 +180,14 @@ if {$parasitics eq "spef"} {
   cannot_run "PARASITICS is spef or estimate, not $parasitics"
 }
 
-if {[in_openroad]} {
+# read_spef -path needs the tile instances kept as hierarchy. The timer keeps them with -hier
+# when the design links from Liberty alone, so the cell LEFs are read only for the estimate.
+if {$parasitics eq "estimate"} {
   read_kit_lefs
 }
 read_corner_liberty $corner
 read_verilog $tile_netlist
 read_verilog $array_netlist
-# read_spef -path needs the tile instances kept as hierarchy, which openroad keeps only with -hier
 set link_options [expr {[in_openroad] && $parasitics eq "spef" ? "-hier" : ""}]
 if {[catch {link_design {*}$link_options sod_array} error]} {
   cannot_run "link_design: $error"

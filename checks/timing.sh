@@ -11,7 +11,10 @@ case "${2:-}" in
   SS|FF) export CORNER=$2 ;;
   *) echo "usage: checks/timing.sh flat_timing|clock_skew SS|FF|--self-test"; exit 1 ;;
 esac
-command -v openroad > /dev/null || { echo "$1: FAIL, cannot run: no openroad on PATH"; exit 1; }
+# TIMER is the command line of the timer that runs a Tcl script, as the Makefile gives it
+read -r -a timer <<< "${TIMER:-}"
+[ "${#timer[@]}" -gt 0 ] || { echo "$1: FAIL, cannot run: TIMER is not set"; exit 1; }
+command -v "${timer[0]}" > /dev/null || { echo "$1: FAIL, cannot run: no ${timer[0]} on PATH"; exit 1; }
 # The kit's Liberty files give thousands of warnings on output-pin timing groups
-cd "$root" && openroad -threads 2 -no_init -no_splash -exit "checks/$1.tcl" 2>&1 | grep -v 'STA-1212'
+cd "$root" && "${timer[@]}" "checks/$1.tcl" 2>&1 | grep -v 'STA-1212'
 exit "${PIPESTATUS[0]}"
