@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DEFAULT_GOAL := synth
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth synth-tile synth-array counts check-sdc equiv FORCE
 
@@ -110,31 +112,108 @@ $(eval $(call equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS)))
 -include flow/flow.mk
 -include flow/backend.mk
 
-# Continuous integration
-# A project check that fails is a listed miss, not a failure, where signoff/pending holds its key.
+# Project checks on the final layouts
+# Every check first fails on its own bad inputs. A check that fails is a listed miss, not a
+# failure, where signoff/pending holds its key.
 # $(call own_check,KEY,COMMAND)
 own_check = $(2) || { grep -q '^$(1)[[:space:]]' signoff/pending && echo "listed miss: $(1)"; }
+CHECK_LOGS := $(BUILD)/checks/logs
+FINAL_DEFS := $(TILE_PNR)/final.def $(ARRAY_PNR)/final.def
+TILE_FINAL_LEF := $(TILE_PNR)/views/sod_tile.lef
+
+.PHONY: checks checks-self-test
+checks-self-test:
+	python3 checks/vt_share.py --self-test
+	python3 checks/hold_buffers.py --self-test
+	python3 checks/clock_gating.py --self-test
+	python3 checks/scan_chains.py --self-test
+	python3 checks/placed_timing.py --self-test
+	bash checks/reset_sim/run.sh --self-test
+	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing --self-test
+	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew --self-test
+
+checks: checks-self-test finish-tile finish-array
+	@mkdir -p $(CHECK_LOGS)
+	$(call own_check,floorplan,$(MAKE) check-floorplan)
+	$(call own_check,vt_share,python3 checks/vt_share.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def | tee $(CHECK_LOGS)/vt_share.log)
+	$(call own_check,hold_buffers,python3 checks/hold_buffers.py --inputs $(FINAL_DEFS) | tee $(CHECK_LOGS)/hold_buffers.log)
+	$(call own_check,clock_gating,python3 checks/clock_gating.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def \
+	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/clock_gating.log)
+	$(call own_check,scan_chains,python3 checks/scan_chains.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def \
+	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/scan_chains.log)
+	$(call own_check,reset_sim,bash checks/reset_sim/run.sh | tee $(CHECK_LOGS)/reset_sim.log)
+	$(call own_check,scan_shift,bash checks/scan_shift/run.sh | tee $(CHECK_LOGS)/scan_shift.log)
+	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing SS | tee $(CHECK_LOGS)/flat_timing_SS.log)
+	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing FF | tee $(CHECK_LOGS)/flat_timing_FF.log)
+	$(call own_check,clock_skew,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew SS | tee $(CHECK_LOGS)/clock_skew_SS.log)
+	$(call own_check,clock_skew,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew FF | tee $(CHECK_LOGS)/clock_skew_FF.log)
+
+# Sign-off
+# Every level from a clean checkout to GDS, the project checks, then the sign-off command on the
+# tile and the top, one at a time, as each run takes most of the machine.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-early
-ci: ci-model ci-function ci-flow ci-early
+.PHONY: signoff signoff-tile signoff-array
+signoff: checks
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-array
+signoff-tile: finish-tile
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sod_tile
+signoff-array: finish-array
+	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sod_array
+
+# Hand-off views
+# The top's GDS holds the tiles. The tile goes with its abstract and a timing view per corner,
+# and each level with its netlist, parasitics and constraints by mode.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(ARRAY_PNR)/final.gds $(ARRAY_PNR)/final.v $(ARRAY_PNR)/final.spef \
+	$(TILE_PNR)/final.gds $(TILE_PNR)/final.v $(TILE_PNR)/final.spef $(TILE_FINAL_VIEW_FILES) \
+	$(foreach level,sod_tile sod_array,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sod_array $(HANDOFF)/sod_tile
+	cp $(ARRAY_PNR)/final.gds $(HANDOFF)/sod_array/sod_array.gds
+	cp $(ARRAY_PNR)/final.v $(HANDOFF)/sod_array/sod_array.v
+	cp $(ARRAY_PNR)/final.spef $(HANDOFF)/sod_array/sod_array.spef
+	cp constraints/sod_array.func.sdc constraints/sod_array.shift.sdc $(HANDOFF)/sod_array/
+	cp $(TILE_PNR)/final.gds $(HANDOFF)/sod_tile/sod_tile.gds
+	cp $(TILE_PNR)/final.v $(HANDOFF)/sod_tile/sod_tile.v
+	cp $(TILE_PNR)/final.spef $(HANDOFF)/sod_tile/sod_tile.spef
+	cp $(TILE_FINAL_VIEW_FILES) $(HANDOFF)/sod_tile/
+	cp constraints/sod_tile.func.sdc constraints/sod_tile.shift.sdc $(HANDOFF)/sod_tile/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(HANDOFF)/MANIFEST
+	@test $$(grep -c '  ./' $(HANDOFF)/MANIFEST) -eq $(words $(HANDOFF_FILES)) || { echo "hand-off incomplete"; exit 1; }
+
+# Continuous integration
+# The layout groups of the sign-off command fail on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro, an unconnected supply, an unrouted net or negative
+# slack, unless signoff/pending lists the item.
+LAYOUT_GROUPS := placement,macros,grid,routing,parasitics,corners,slack,clocks,constrained,sdc,exceptions,electrical
+
+.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early
+ci: ci-model ci-function ci-flow ci-layout ci-early
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
 
 ci-function:
-	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
-	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_array_function
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
+	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
 
 ci-flow:
 	$(MAKE) synth equiv check-sdc place
-	python3 checks/placed_timing.py --self-test
 	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
-	$(call own_check,floorplan,$(MAKE) check-floorplan)
 	$(MAKE) route finish-tile finish-array
-	bash checks/scan_shift/run.sh
+	$(MAKE) checks
+
+ci-layout: ci-flow
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_tile_layout
+	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_array_layout
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early

@@ -111,10 +111,11 @@ $(ARRAY_PNR)/array_small.png: $(ARRAY_PNR)/4_place.odb $(FLOW_DIR)/common/pictur
 	  $(LAYOUT_VIEWER_RUN) $(FLOW_DIR)/common/picture.tcl
 	@test -s $@
 
-# Placed levels against the floorplan
-check-floorplan: check-floorplan-self-test $(TILE_PNR)/4_place.odb $(ARRAY_PNR)/4_place.odb
-	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/4_place.def --pending signoff/pending
-	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(ARRAY_PNR)/4_place.def \
-	  --block-lef $(TILE_VIEWS)/sod_tile.lef --pending signoff/pending
+# Final levels against the floorplan
+# Utilization is judged on the routed layout, which holds the tree and every repair.
+check-floorplan: check-floorplan-self-test $(TILE_PNR)/final.def $(ARRAY_PNR)/final.def
+	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/final.def --pending signoff/pending
+	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(ARRAY_PNR)/final.def \
+	  --block-lef $(TILE_PNR)/views/sod_tile.lef --pending signoff/pending
 check-floorplan-self-test:
 	$(PYTHON) checks/floorplan_check.py --self-test
