@@ -1,4 +1,4 @@
-# Floorplan helpers for both levels
+# Floorplan and placement helpers for both levels
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -261,4 +261,31 @@ proc adopt_fenced_cells {} {
     }
   }
   puts "fences: $adopted repair cells joined the group they stand in"
+}
+
+# Placement with timing and repair, the scan chains stitched on the way
+proc place_level {} {
+  global place_density scan_column setup_margin
+
+  # Chains by the locations of a first placement without timing
+  global_placement -density $place_density
+  stitch_scan_chains $scan_column
+
+  global_placement -timing_driven -density $place_density
+  report_utilization global_placement
+
+  estimate_parasitics -placement
+
+  # scan_en is held by case analysis in func, and its net still needs a buffer tree
+  repair_design -case_ports
+  report_utilization repair_design
+
+  repair_timing -setup -setup_margin $setup_margin
+  adopt_fenced_cells
+  report_utilization repair_timing
+
+  detailed_placement
+  improve_placement
+  check_placement -verbose
+  report_utilization detailed_placement
 }

@@ -32,14 +32,15 @@ proc read_kit_lefs {} {
   }
 }
 
-proc read_kit_liberty {corner} {
+# Kit Liberty of one corner, with options such as -corner for every file
+proc read_kit_liberty {corner args} {
   global lib_dir
   set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
   foreach tag {R L SL} {
     foreach {group stamp} $stamps {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${stamp}.lib.gz
+      read_liberty {*}$args $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${stamp}.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
   }
 }
 

@@ -1,23 +1,10 @@
 # sod_array clock trunk, trees of the top's own registers and post-tree repair
 set common [file dirname [file dirname [file normalize [info script]]]]/common
 source $common/setup.tcl
-set began [clock seconds]
+source $common/backend.tcl
 
-# Slow corner for setup, fast corner for hold, the tiles by their final views
-define_corners SS FF
-read_kit_lefs
-foreach lef [block_lefs] {
-  read_lef $lef
-}
-foreach corner {SS FF} {
-  foreach tag {R L SL} {
-    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${stamp}.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $::env(BLOCK_VIEWS)/${tile_master}_$corner.lib
-}
+# The tiles by their final views
+read_corner_views
 # The placement's DEF, not its database, so the tiles take the final abstract
 # in place of the one that placement read
 read_def $results/4_place.def
@@ -32,21 +19,12 @@ set block [ord::get_db_block]
 # A pass of routability-driven placement then clears the crowding at the east
 # end of the north strip, where the placed top overflowed on M2 to M6 next to
 # tile 15.
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-}
-global_placement -incremental -routability_driven -density $place_density
-detailed_placement
-report_utilization spread
+release_fences
 
 set_wire_rc -clock -layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 proc iterm_x {iterm} {
   set box [$iterm getBBox]
@@ -155,18 +133,9 @@ global_connect
 
 # Trees behind the clock gates first, then under the taps and on cfg_clk
 # With the nets named, the trunk stays as built.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set cluster_options {-sink_clustering_max_diameter 15 -sink_clustering_size 24}
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_skew 20 -max_slew 50 -apply_ndr none {*}$cluster_options
+build_gated_trees
 set tap_nets [lmap {side tap} $taps {[[$tap findITerm Y] getNet] getName}]
-clock_tree_synthesis -clk_nets [concat $tap_nets cfg_clk] -buf_list $clock_buffers \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 50 -apply_ndr none {*}$cluster_options
+build_clock_tree [concat $tap_nets cfg_clk] BUFx12_ASAP7_75t_L 40
 detailed_placement
 
 set ::clock_tree_built 1
@@ -262,44 +231,8 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# Hold cells
-# The flow's dont-use bars every xp cell, which takes the HB delay cells too.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use $hold_cells
-set cts_setup_margin 10
-set hold_margin 5
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
-
-# Port buffers
-# Sign-off wants each input that switches to meet only buffers or inverters,
-# and each output to come from those or a register. A synchronizer's first
-# stage on an input port counts as logic. Hold repair has put delay cells on
-# most inputs by now, and the
-# rest, such as ports on lock-up latches, clock gates or logic, get a buffer
-# here, kept by dont_touch from the buffer removal of later repairs. The clock
-# ports and scan_en, which case analysis holds, are left as they are.
-set buffered_ports 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk scan_en}} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set plain 1
-  foreach iterm [$net getITerms] {
-    set allowed [expr {$input ? {^(BUF|INV|HB)} : {^(BUF|INV|HB|SDF|DFF)}}]
-    if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
-        && ![regexp $allowed [[[$iterm getInst] getMaster] getName]]} {
-      set plain 0
-    }
-  }
-  if {!$plain} {
-    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [sta::db_net_to_sta $net] -buffer_name port_buffer]
-    incr buffered_ports
-  }
-}
-puts "ports: $buffered_ports buffered"
+repair_clocked_timing
+buffer_ports
 
 detailed_placement
 check_placement -verbose
@@ -307,14 +240,10 @@ check_placement -verbose
 # Report
 # Across the array the spread counts the tiles' registers by their clk pin
 # arrival and the shortest and longest clock paths of the tile view.
-set reports $results/reports
-file mkdir $reports
 estimate_parasitics -placement
 set summary [open $reports/5_cts_summary.txt w]
 foreach corner {SS FF} {
-  set line [format "%s setup_ps %.1f tns_ps %.1f hold_ps %.1f hold_tns_ps %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  set line [corner_timing $corner]
   puts $line
   puts $summary $line
   report_clock_skew -corner $corner -include_internal_latency
@@ -336,8 +265,7 @@ puts $summary [format "own_register_spread_ps %.1f" [expr {[tcl::mathfunc::max {
 puts $summary [format "array_spread_ps %.1f" [expr {$late - $early}]]
 close $summary
 puts [read [open $reports/5_cts_summary.txt]]
-report_checks -path_delay max -group_path_count 20 -corner SS -fields {slew capacitance fanout} -digits 1 > $reports/5_cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -corner FF -digits 1 > $reports/5_cts_hold.rpt
+report_corner_paths 5_cts
 global_connect
 report_utilization cts
 save_stage 5_cts
