@@ -42,15 +42,15 @@ equiv_run = $(EQUIV) --config $(1)
 # $(call equiv_verdict,LOG)
 equiv_verdict = grep -o 'Verdict: .*' $(1)
 # Job of one level, run in the level's folder with the netlists one folder below
-# $(call equiv_job,LEVEL,CLOCKS,EXTRA_LINE)
+# $(call equiv_job,LEVEL,CLOCKS,EXTRA_LINE[,REFERENCE,NETLIST,REPORT])
 comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIV_SEVERAL_CLOCKS := "control_rule: off"
 equiv_job = printf '%s\n' \
 	"input_paths:" \
-	"  - ['synth/$(1).ref.v', 'synth/$(1).ref.v.boxes']" \
-	"  - ['synth/$(1).v', 'synth/$(1).ref.v.boxes']" \
+	"  - ['$(or $(4),synth/$(1).ref.v)', 'synth/$(1).ref.v.boxes']" \
+	"  - ['$(or $(5),synth/$(1).v)', 'synth/$(1).ref.v.boxes']" \
 	"verilog_design1_top: '$(1)'" \
 	"verilog_design2_top: '$(1)'" \
 	"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
@@ -63,7 +63,24 @@ equiv_job = printf '%s\n' \
 	"hints: ['synth/stages']" \
 	"threads: $(SYNTH_THREADS)" \
 	"budget_wall_s: 1800" \
-	"report_json: 'synth/equiv.json'"
+	"report_json: '$(or $(6),synth/equiv.json)'"
+
+# Routed netlists
+# The stitched chains drive the scan outputs, which the RTL joins straight to scan_in through the
+# lock-up latches, so these outputs are taken off the reference and off a copy of the netlist.
+EQUIV_SCAN_OUTPUTS := scan_out
+EQUIV_NETLIST_SCRIPT := tools/equiv_netlist.py
+PYTHON ?= python3
+# $(call equiv_reference_run,LEVEL,BLACK_BOXES,SOURCES,REFERENCE)
+equiv_reference_run = $(SYNTH) ref --threads $(SYNTH_THREADS) --top $(1) $(addprefix --blackbox ,$(2)) $(addprefix --lib ,$(SS_LIBS)) \
+	$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --findings $(4).findings -o $(4) $(3)
+# $(call equiv_netlist_copy,NETLIST,COPY[,OPTIONS])
+equiv_netlist_copy = $(PYTHON) $(EQUIV_NETLIST_SCRIPT) $(1) $(2) $(addprefix --drop-output ,$(EQUIV_SCAN_OUTPUTS)) $(3)
+
+# Self-test: the first AND2 of the netlist becomes an OR2
+EQUIV_BAD_GATE := --swap AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+# $(call equiv_differs,LOG) holds where the check found a difference
+equiv_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
 
 # Place and route, where that part of the flow is present
 -include tools/pnr.mk
