@@ -106,6 +106,48 @@ endef
 $(eval $(call equiv_stage,sod_tile,clk))
 $(eval $(call equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS)))
 
+# Equivalence of each routed netlist with its RTL
+# The job is that of synthesis with the scan outputs taken off both sides. Its text is part of
+# the stamp, so a changed option proves the netlist again.
+.PHONY: equiv-final equiv-final-self-test
+REFERENCE_SOURCES := $(PACKAGE) $(filter-out $(PACKAGE),$(RTL))
+
+# $(call final_equiv_stage,LEVEL,CLOCKS,EXTRA_KEY,BLACK_BOXES)
+define final_equiv_stage
+$(eval $(call input_stamp,$(BUILD)/$(1)/final_equiv/reference.sha,$(call equiv_reference_run,$(1),$(4),$(REFERENCE_SOURCES),REFERENCE),$(SYNTH_VERSION),$(REFERENCE_SOURCES)))
+$(BUILD)/$(1)/final_equiv/$(1).ref.v: $(BUILD)/$(1)/final_equiv/reference.sha
+	@$(call equiv_reference_run,$(1),$(4),$(REFERENCE_SOURCES),$$@) > $$(@D)/reference.log 2>&1 || { tail -5 $$(@D)/reference.log; exit 1; }
+
+$(BUILD)/$(1)/final_equiv/$(1).v: $(BUILD)/$(1)/pnr/final.v $(EQUIV_NETLIST_SCRIPT)
+	@mkdir -p $$(@D)
+	@$(call equiv_netlist_copy,$$<,$$@)
+
+$(eval $(call input_stamp,$(BUILD)/$(1)/final_equiv/equiv.sha,$(call equiv_run,final_equiv/equiv.yaml),$(EQUIV) --version; $(call equiv_job,$(1),$(2),$(3),final_equiv/$(1).ref.v,final_equiv/$(1).v,final_equiv/equiv.json),$(BUILD)/$(1)/final_equiv/$(1).v $(BUILD)/$(1)/final_equiv/$(1).ref.v $(BUILD)/$(1)/synth/$(1).ref.v.boxes))
+$(BUILD)/$(1)/final_equiv/equiv.txt: $(BUILD)/$(1)/final_equiv/equiv.sha
+	@echo "equivalence of the routed $(1)"
+	@rm -f $$@
+	@$(call equiv_job,$(1),$(2),$(3),final_equiv/$(1).ref.v,final_equiv/$(1).v,final_equiv/equiv.json) > $$(@D)/equiv.yaml
+	@cd $$(realpath $(BUILD))/$(1) && $(call equiv_run,final_equiv/equiv.yaml) > final_equiv/equiv.log 2>&1 || { tail -5 final_equiv/equiv.log; exit 1; }
+	@$(call equiv_verdict,$$(@D)/equiv.log) > $$@ || { echo "no verdict in $$(@D)/equiv.log"; exit 1; }
+	@cat $$@
+equiv-final: $(BUILD)/$(1)/final_equiv/equiv.txt
+
+# The same job on a copy with one gate changed has to end in a difference.
+$(BUILD)/$(1)/final_equiv/bad/equiv.txt: $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/final_equiv/$(1).ref.v $(EQUIV_NETLIST_SCRIPT) FORCE
+	@echo "equivalence of the routed $(1) with one gate changed"
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	@$(call equiv_netlist_copy,$$<,$$(@D)/$(1).v,$(EQUIV_BAD_GATE))
+	@$(call equiv_job,$(1),$(2),$(3),final_equiv/$(1).ref.v,final_equiv/bad/$(1).v,final_equiv/bad/equiv.json) > $$(@D)/equiv.yaml
+	@cd $$(realpath $(BUILD))/$(1) && ! $(call equiv_run,final_equiv/bad/equiv.yaml) > final_equiv/bad/equiv.log 2>&1 || { echo "the changed gate passed"; exit 1; }
+	@$(call equiv_differs,$$(@D)/equiv.log) || { tail -5 $$(@D)/equiv.log; echo "no difference found in $$(@D)/equiv.log"; exit 1; }
+	@$(call equiv_verdict,$$(@D)/equiv.log) | tee $$@
+equiv-final-self-test: $(BUILD)/$(1)/final_equiv/bad/equiv.txt
+endef
+
+$(eval $(call final_equiv_stage,sod_tile,clk))
+$(eval $(call final_equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS),sod_tile))
+
 # Place and route, from their own include
 -include flow/flow.mk
 -include flow/backend.mk
