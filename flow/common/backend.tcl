@@ -109,14 +109,13 @@ proc build_gated_trees {} {
 }
 
 # Repair after the tree
-# The margins leave room for the wires to come, and for flat timing of the
-# array, which reads hold a few ps worse than the tile alone.
+# The margins of each stage are the level's settings.
 proc repair_clocked_timing {} {
+  global hold_margin_cts
   allow_hold_cells
   set cts_setup_margin 10
-  set hold_margin 5
   repair_timing -setup -setup_margin $cts_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+  repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $cts_setup_margin
 }
 
 # Port buffers
@@ -202,7 +201,6 @@ proc route_level {} {
 
   # Repair on global-route wires
   set route_setup_margin 5
-  set hold_margin 5
   global_route -start_incremental
   # scan_en switches in shift mode, and the timer leaves the slew of a net under
   # case analysis unchecked, so its tree is repaired with the case taken off.
@@ -210,7 +208,7 @@ proc route_level {} {
   repair_design
   func_mode
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+  repair_timing -hold {*}$::hold_route_options -setup_margin $route_setup_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
@@ -249,15 +247,16 @@ proc route_level {} {
   extract_parasitics -for_timing
   corner_slacks extracted
   puts "extracted: [limit_violations] slew and load violations"
-  # Hold keeps a margin on extracted wires too, since flat timing of the array
-  # reads hold inside a tile a few ps worse than the tile alone.
-  set routed_hold_margin 4
+  set routed_hold_margin $::hold_margin_routed
   if {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min] < $routed_hold_margin
       || [limit_violations] > 0} {
     unset_case_analysis [get_ports scan_en]
     repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 0 -skip_hold
     func_mode
-    repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $routed_hold_margin
+    # A hold cell that does not route is taken back with its round, so hold
+    # gets two rounds more than setup.
+    repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $routed_hold_margin \
+      -hold_args {-hold_missed_only}
     corner_slacks repaired
     set violations [count_violations $drc_report]
     set faults [wiring_faults]

@@ -50,3 +50,13 @@ set scan_column 2.16
 set ocv_share 0.05
 set place_density 0.70
 set setup_margin 0
+
+# Hold margins after the tree, at global route and on extracted wires
+# The top's paths read the same hold with the tile views as in flat timing.
+# Hold repair also pads ends that meet hold narrowly, so at global route it
+# bought about 1,450 buffers again for ends that the tree's repair had left
+# near its margin (hold cells 8.2% of the area). There it now repairs misses
+# alone.
+set hold_margin_cts 5
+set hold_route_options {-hold_margin 5 -hold_missed_only}
+set hold_margin_routed 2
