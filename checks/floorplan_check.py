@@ -378,10 +378,10 @@ def run(level, def_path, block_lefs, pending_path=None):
 
 
 def self_test():
-    """A placed tile with one pin moved must fail, and the generated case is kept."""
-    source = ROOT / "build" / "sod_tile" / "pnr" / "4_place.def"
+    """The final tile with one pin moved must fail, and the generated case is kept."""
+    source = ROOT / "build" / "sod_tile" / "pnr" / "final.def"
     if not source.exists():
-        print(f"FAIL self-test: {source} is missing; run make place-tile first")
+        print(f"FAIL self-test: {source} is missing; run make finish-tile first")
         return False
     generator = ROOT / "tests" / "cases" / "floorplan" / "moved_pin.py"
     with tempfile.TemporaryDirectory() as folder:
@@ -395,7 +395,7 @@ def self_test():
         return False
     print(f"self-test: the moved pin was caught ({moved[0]})")
     if not good_ok:
-        print("note: the placed tile itself fails the check, see above")
+        print("note: the final tile itself fails the check, see above")
     return True
 
 

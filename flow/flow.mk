@@ -117,5 +117,5 @@ check-floorplan: check-floorplan-self-test $(TILE_PNR)/final.def $(ARRAY_PNR)/fi
 	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/final.def --pending signoff/pending
 	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(ARRAY_PNR)/final.def \
 	  --block-lef $(TILE_PNR)/views/sod_tile.lef --pending signoff/pending
-check-floorplan-self-test:
+check-floorplan-self-test: $(TILE_PNR)/final.def
 	$(PYTHON) checks/floorplan_check.py --self-test
