@@ -199,6 +199,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-tile signoff-array
 signoff: checks
+	$(MAKE) equiv-final-self-test equiv-final
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-array
 signoff-tile: finish-tile
@@ -251,6 +252,7 @@ ci-flow:
 	$(MAKE) synth equiv check-sdc place
 	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
 	$(MAKE) route finish-tile finish-array
+	$(MAKE) equiv-final-self-test equiv-final
 	$(MAKE) checks
 
 ci-layout: ci-flow
