@@ -449,47 +449,44 @@ about 5,000 flops a tile each chain holds about 5,000 flops, half the limit of
 Physical plan
 -------------
 
-First cut
+Floorplan
 ~~~~~~~~~
 
 The plan estimated about 19,000 cells and 5,000 flops per tile and 24,000
 cells in the top. The first synthesis gave 20,600 cells and 4,890 flops per
 tile and 17,000 cells in the top, 346,000 in all (runs/synth_counts.rst), and
-those are the planned sizes from here on. The placed tile holds about
-3,370 um2 of cells, so 4,980 um2 of core at 68%, which a core of
-30.35 x 222.5 um gives with its rows, taps and pin margins. The table below
-is the first cut that the synthesized area replaced.
+those are the planned sizes from here on. The table below gives the first cut
+and the final layout, whose outlines are fixed with the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - first cut
-     - placed
+     - final
      - contents
    * - tiles 0-15
      - 30 x 170 um, 2 um channels
-     - 30.35 x 171.18 um, 2.05 um channels, 32.4 um pitch
+     - 30.348 x 188.460 um, 2.052 um channels, 32.4 um pitch
      - engine 0 in the upper half, engine 1 in the lower half, chain
        registers along the west and east edges, level-table copy and clock
        entry at the north edge
    * - north strip
      - full width x about 10 um
-     - 542.8 x 3.24 um (12 rows)
-     - register port, command crossing and level table at the east end,
-       reset and clock trunk, level-table broadcast
+     - 540 x 3.24 um (12 rows)
+     - register port and command crossing at the east end, the level-table
+       broadcast registers at the middle, reset and clock trunk
    * - west port column
      - about 2 um x tile height
-     - 2.16 x 171.18 um
+     - 2.16 x 188.46 um
      - input port registers in line with tile 0's sample pins
    * - east port column
      - about 4 um x tile height
-     - 18.74 x 171.18 um
+     - 17.01 x 188.46 um
      - output port registers in line with tile 15's LLR pins, the whole
        histogram and the register port's bin read mux
 
-The first cut gives a die of about 520 x 180 um. The placed die is
-543.9 x 179.3 um (3.03:1). Pins follow the data.
+The die is 542.16 x 196.56 um (2.76:1). Pins follow the data.
 Sample and LLR pins for symbols 0-15 lie along engine 0's half of the edge and
 symbols 16-31 along engine 1's. Tile pins on the west and east edges use M4,
 each east pin at exactly the y of its west twin, and north pins use M5.
@@ -499,8 +496,19 @@ east end, over the logic they serve.
 Channels and columns carry no tile-to-tile logic, and the channels are
 placement blockages. All tiles are placed R0.
 
-The top's own rows hold about 2,630 um2 of cells in 5,390 um2, so they fill to
-49% against the 66% target. The strip is set by its wires, not its cells. The
+The tile's height follows from its synthesized area. Cells grow about 15%
+from the scan netlist to the routed layout (clock tree, hold cells and
+repair), so the outline allows for 16%, and the routed tile fills 67.8% of
+its core (5,484 um2). Logic that both engines share, such as terms of the
+level table, stays in the band between the two engine fences.
+
+The level table sits at the east end with the register port, but its 96
+broadcast registers sit in a region at the middle of the strip, so that no
+tile is more than half the row from them. Left to the placer they went to the
+east end, and the broadcast then crossed 470 um to tile 0 in one cycle.
+
+The top's own rows hold about 2,960 um2 of cells in 5,420 um2, so they fill to
+55% against the 66% target. The strip is set by its wires, not its cells. The
 level-table broadcast, ``rst`` and ``scan_en`` run its whole length (about 100
 nets), and a trial global route overflows on 10 rows (9,505 gcell edges) where
 12 rows leave 361, all of them at the pin edges of tiles 0 and 15 and at the
@@ -634,3 +642,14 @@ period, and their sum again covers the hop
 At the two ends of the row the west port stage and the east port stage sit in
 line with the tile pins, so the same budgets hold between them and tiles 0
 and 15.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 354335b. Its last change started the tile's
+assertions after a reset of four cycles or more, which leaves the netlist as
+it was. The final outlines are those of the floorplan table: the tile at
+30.348 x 188.460 um (67.8% routed utilization against 68%) and the die at
+542.16 x 196.56 um, in which the top's own regions fill to 55% against 66%
+(an open item). A later change to the RTL needs a reason from a report, a
+review or a failing test.
