@@ -30,3 +30,7 @@ array_cts_1,2026-12-23,0a29c0f,sod_array,cts,0.0,0.0,6.1,,,2799.5,52.0,22724
 array_route_1,2026-12-23,0a29c0f,sod_array,route,0.0,0.0,6.8,0,0,2950.5,54.8,25072
 tile_route_2,2026-12-23,9b05407,sod_tile,final,0.0,0.0,4.6,0,0,3657.6,74.4,24954
 array_route_2,2026-12-23,9b05407,sod_array,final,0.0,0.0,6.0,0,0,,,
+tile_place_8,2026-12-23,6361fc6,sod_tile,place,0.0,0.0,-18.2,,,3377.8,61.6,23881
+tile_route_3,2026-12-23,6361fc6,sod_tile,final,0.0,0.0,4.0,0,0,3720.1,67.8,25015
+array_place_19,2026-12-23,6361fc6,sod_array,place,0.0,0.0,-8.8,,,2670.3,49.2,21725
+array_route_3,2026-12-23,6361fc6,sod_array,final,0.0,0.0,0.6,0,0,2961.3,54.6,21708
