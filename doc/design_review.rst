@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan added the lane-segment case. Each row gives the failing
 case, its severity, what the plan does about it, and the test or run in this
 repository that covers it. Rows 1 to 7 come from the first review, row 8 from
-the second, and rows 9 and 10 were found while writing the specification.
+the second, rows 9 and 10 were found while writing the specification, and
+row 11 in the first full sign-off run of the array.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,16 @@ the second, and rows 9 and 10 were found while writing the specification.
      - Bench runs ``+test=reset_clk`` and ``+test=reset_min`` send a word at
        the 5th clk edge after the reset and check that it is decoded as the
        first word.
+   * - 11
+     - The array powers up with both resets released. The reset
+       synchronizers' random state gives the tiles a reset pulse of one to
+       three cycles, and the metric store's assertion, which started at any
+       reset, saw a word written twice (gate-level run ``reset_min`` from
+       random start 1).
+     - low
+     - Nothing is specified before the first reset of at least 12 ns, so the
+       design is unchanged. The store, slot and reorder assertions start
+       after four cycles of reset, which every reset from ``rst_n`` gives.
+     - Sign-off's gate-level runs of the bench from three random starts and
+       from all ones, on both netlists; ``+test=reset_min`` starts with no
+       reset.
