@@ -71,7 +71,8 @@
       "+test=histogram",
       "+test=reset_clk",
       "+test=reset_cfg",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1551,6 +1551,34 @@ module sod_array_tb;
     note($sformatf("window sweep: %0d unreadable, %0d readable", outcomes[0], outcomes[1]));
   endtask
 
+  // Scan ports with scan_en held at 1. The RTL joins each scan_in to its
+  // scan_out through the lock-up latches, and the netlists through the chains,
+  // so the run only asks that every scan_out follow its scan_in once the
+  // longest chain has flushed. The clk chains get a toggling pattern, which
+  // also keeps the tiles' rst toggling in the netlists, and the cfg_clk chain
+  // a level.
+  localparam int SCAN_FLUSH_CYCLES = 5200;
+
+  task automatic test_scan();
+    logic [17:0] flushed [2];
+    scan_en = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int cycle = 0; cycle < SCAN_FLUSH_CYCLES; cycle++) begin
+        scan_in[16:0] = {17{1'(phase ^ (cycle % 2))}};
+        scan_in[17] = 1'(phase);
+        clk_step();
+      end
+      flushed[phase] = scan_out;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int chain = 0; chain < 18; chain++) begin
+      if (flushed[0][chain] === flushed[1][chain])
+        fail($sformatf("scan_out[%0d] stays at %b when scan_in[%0d] is inverted", chain, flushed[0][chain], chain));
+    end
+    note($sformatf("all 18 scan outputs follow their inputs after %0d cycles", SCAN_FLUSH_CYCLES));
+  endtask
+
   // watchdog, in clk cycles per test
   function automatic int watchdog_cycles(string name);
     case (name)
@@ -1649,6 +1677,7 @@ module sod_array_tb;
       "reset_clk":   test_reset_clk();
       "reset_cfg":   test_reset_cfg();
       "reset_min":   test_reset_min();
+      "scan":        test_scan();
       default:       fail({"unknown test ", test_name});
     endcase
 
