@@ -71,8 +71,7 @@
       "+test=histogram",
       "+test=reset_clk",
       "+test=reset_cfg",
-      "+test=reset_min",
-      "+test=scan"
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",

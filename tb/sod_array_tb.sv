@@ -1551,10 +1551,11 @@ module sod_array_tb;
     note($sformatf("window sweep: %0d unreadable, %0d readable", outcomes[0], outcomes[1]));
   endtask
 
-  // Scan ports with scan_en held at 1. The RTL joins each scan_in to its
-  // scan_out through the lock-up latches, and the netlists through the chains,
-  // so the run only asks that every scan_out follow its scan_in once the
-  // longest chain has flushed. The clk chains get a toggling pattern, which
+  // Scan ports with scan_en held at 1, ahead of the ties case while both
+  // resets are still low. The RTL joins each scan_in to its scan_out through
+  // the lock-up latches, and the netlists through the chains, so the check
+  // only asks that every scan_out follow its scan_in once the longest chain
+  // has flushed. The clk chains get a toggling pattern, which
   // also keeps the tiles' rst toggling in the netlists, and the cfg_clk chain
   // a level.
   localparam int SCAN_FLUSH_CYCLES = 5200;
@@ -1665,7 +1666,10 @@ module sod_array_tb;
       "workload":    test_case("workload", 1'b0, 1'b1);
       "gaps":        test_case("gaps", 1'b1, 1'b0);
       "saturate":    test_case("saturate", 1'b0, 1'b0);
-      "ties":        test_case("ties", 1'b0, 1'b0);
+      "ties": begin
+        test_scan();
+        test_case("ties", 1'b0, 1'b0);
+      end
       "levels": begin
         test_case("levels", 1'b0, 1'b0);
         test_case("equal_taps", 1'b0, 1'b0);
@@ -1677,7 +1681,6 @@ module sod_array_tb;
       "reset_clk":   test_reset_clk();
       "reset_cfg":   test_reset_cfg();
       "reset_min":   test_reset_min();
-      "scan":        test_scan();
       default:       fail({"unknown test ", test_name});
     endcase
 
