@@ -47,6 +47,10 @@ Hand-off views
 
 The hand-off is the array GDS and netlist, the tile's LEF abstract and
 Liberty views at SS, TT and FF, the SDCs of both modes, and the SPEF of each
-level. ``make finish-tile finish-array`` builds the GDS, netlists and tile
-views under build/sod_tile/pnr/ and build/sod_array/pnr/; a target that
-collects them with the SPEFs into one hand-off folder does not exist yet.
+level. ``make handoff`` builds them and collects them in
+``build/handoff/`` with the tile's own GDS and netlist, one folder a level,
+and a manifest of SHA-256 sums with the commit they were built from. The
+array GDS already holds the 16 tiles. The SPEF of the top leaves the tiles
+out, so a flat analysis reads the tile's SPEF once for each instance, as the
+project's flat timing check does. Each Liberty view was written in a session
+of its own corner, from the tile's SDC without a driving cell.
