@@ -15,8 +15,8 @@ LLR-magnitude histogram. It has about 346,000 cells.
 
 Figures come from the runs named in runs/ at commit 6361fc6, on the final
 layouts of both levels (runs/final_layout_1.rst). The RTL is frozen at commit
-354335b. The tile passes a full sign-off run (SIGNOFF PASS). The array's full
-run on the same layouts passes every check of its own (runs/array_signoff_3.rst).
+354335b. Both levels pass a full sign-off run (SIGNOFF PASS): the tile at
+commit 6361fc6 and the array, on the same layouts, at commit 9285254.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ run on the same layouts passes every check of its own (runs/array_signoff_3.rst)
 | static IR drop | 1% tile, 2% top | tile 0.11%, top 1.24% | sign-off ir check |
 | power | | tile 5.46 mW, array 91.6 mW on the bench workload at TT | sign-off power check |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_signoff_2.rst |
-| array sign-off | SIGNOFF PASS | see runs/array_signoff_3.rst | runs/array_signoff_3.rst |
+| array sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (setup +132.2 ps at SS, hold +3.6 ps at FF, 91.6 mW) | runs/array_signoff_3.rst |
 
 ## Closed and open
 
@@ -61,8 +61,10 @@ Open, with its figure in signoff/pending: the top fills only 54.6% of its
 own regions, since the north strip is sized by the level-table broadcast it
 carries; three floorplans were tried.
 
-The top's hold ends at +0.6 ps in the flow's own extraction (+3.6 ps in
-sign-off), since one hold cell in the full east column does not route.
+Known weaknesses: seven mutants still survive the bench (runs/array_signoff_3.rst),
+and the top's hold ends at +0.6 ps in the flow's own extraction (+3.6 ps in
+sign-off), since one hold cell in the full east column does not route. The
+sign-off DRC ran on 220 of the die's 1,100 windows, as the command draws them.
 
 ## Using it
 
@@ -77,7 +79,8 @@ and routed netlists; the project checks on the final layouts (`make checks`);
 sign-off's layout and timing groups on both routed levels, which fail on an
 unconstrained endpoint, an unmatched constraint, an illegal macro, an
 unconnected supply, an unrouted net or negative slack that signoff/pending
-does not list; and early sign-off on each placed level.
+does not list; and early sign-off on each placed level. It took 36 minutes
+in a clean clone of commit 9285254.
 
 Other targets:
 
