@@ -93,3 +93,9 @@ min = 33.6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 72
+
+# Outline fixed at RTL freeze: the frozen tile row and channels, with the top's
+# own regions sized for its routed cells at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 105630

@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline fixed at RTL freeze: 68% utilization of the frozen tile's routed cells
+[[goal]]
+figure = "die_area_um2"
+max = 5720
