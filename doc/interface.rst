@@ -208,14 +208,16 @@ Level table
 
 Writes to ``LEVEL`` go to the shadow only. A write of ``CONTROL`` with
 ``COMMIT`` copies the shadow into the transfer copy and loads it into the table
-in use in the clk domain. The write is acknowledged once the table in use has
-changed. The new table reaches every tile in the same cycle. Words whose LLRs
+in use in the clk domain, which then sends it to every tile's copy, one entry
+per ``clk`` cycle. The write is acknowledged once every tile holds the new
+table, about 19 ``clk`` cycles after the commit reached the clk domain. All
+tiles change an entry in the same cycle. Words whose LLRs
 leave the east port before the commit's ``reg_req`` rises used the old table,
 and words sampled at the west port after its ``reg_ack`` rises use the new one.
 The words between are unspecified.
 
 The shadow resets to the default table with ``cfg_rst_n``. The table in use
-resets to the default with ``rst_n``.
+and the tiles' copies reset to the default with ``rst_n``.
 
 Histogram
 ~~~~~~~~~
@@ -242,8 +244,13 @@ Outcomes where requests meet
    * - level-table write during a commit
      - cannot meet for the same reason; the write follows the commit and goes
        to the shadow, which the landed commit no longer reads
+   * - commit, level write or window start while the update is sent
+     - cannot meet: the update runs inside the commit write, whose
+       ``reg_ack`` waits for its last entry
    * - commit and window start in one write
      - both are carried out in the same clk cycle and acknowledged together
+       once the update has ended; the window may count words that saw a
+       mixed table
    * - window start while a window is running
      - the running window ends uncounted, the bins are cleared and a new
        window starts; words that had entered the histogram pipeline before
@@ -266,6 +273,8 @@ Outcomes where requests meet
      - if ``rst_n`` falls before the commit's ``reg_ack`` rises, the commit
        lands after the reset and ``DEFAULT_TABLE`` is then clear; if it falls
        after, the default table is in use and ``DEFAULT_TABLE`` is set.
+       A reset in the middle of the update returns every tile's copy to the
+       default, and the whole update is sent again after the reset.
        Other accesses wait until the commit has landed
    * - ``cfg_rst_n`` alone
      - the register port clears its state, the shadow returns to the default,
@@ -273,7 +282,8 @@ Outcomes where requests meet
        progress is either carried out or dropped. The data stream keeps
        running, and the table in use is kept. A window that is running goes
        on counting in the clk domain, but its done no longer sets
-       ``WINDOW_DONE``, so its bins stay unreadable until the next start
+       ``WINDOW_DONE``, so its bins stay unreadable until the next start.
+       A commit whose update has started is sent to every tile in full
    * - both resets together
      - both domains start from reset; the default table is in use
    * - access in the first cycle after a reset
@@ -316,11 +326,23 @@ Tile ports
      - 4
      - north
      - tied to the instance index by the top
-   * - ``level_table``
+   * - ``level_write``
      - in
-     - 96
+     - 1
      - north
-     - entry *e* at ``[6e+5:6e]``, registered once inside
+     - update bus: load entry ``level_index`` of the tile's level copy with
+       ``level_value``; the bus is registered once inside, and the copy
+       loads one cycle later
+   * - ``level_index``
+     - in
+     - 4
+     - north
+     - update bus: entry 4 *s* + *p*
+   * - ``level_value``
+     - in
+     - 6
+     - north
+     - update bus: the entry's level, two's complement
    * - ``smp_in_valid``, ``smp_in_tag``, ``smp_in_data``
      - in
      - 1, 4, 192

@@ -339,11 +339,11 @@ Register port
 
 Level table
   A 16-entry shadow in ``cfg_clk``, a transfer copy without reset taken at
-  the commit write, a four-phase crossing into ``clk``, the table in use, and
-  one more register that broadcasts the table to all tiles. Each tile
-  registers it once more, so a change reaches every tile in the same cycle.
+  the commit write, a four-phase crossing into ``clk`` and the table in use.
   The table in use has a reset to the default, and a status flag records
-  that the default is in use. Every commit that lands clears the flag.
+  that the default is in use. Every commit that lands clears the flag. After
+  each commit the top sends the table to the tiles' own copies over an 11-bit
+  update bus, one entry per cycle (see Level-table update).
 
 Histogram
   For each valid output word the 64 LLR magnitudes, clamped to 31, are counted
@@ -364,7 +364,8 @@ both) is carried to ``clk`` by one four-phase handshake. The ``cfg_clk`` side
 holds the command and the table transfer copy stable while its request is
 high. The ``clk`` side synchronizes the request in two stages, carries out the
 command on the request's rising edge and raises its acknowledge, which is
-synchronized back in two stages. The register port acknowledges the control
+synchronized back in two stages. For a commit the acknowledge also waits until
+the level-table update has reached every tile. The register port acknowledges the control
 write only once that acknowledge has returned, and the request then falls.
 While ``clk`` is in reset its acknowledge stays low, so a control write waits
 and is carried out after the reset ends.
@@ -384,6 +385,86 @@ The window's done flag crosses back through a two-stage synchronizer. The
 bin-read qualifier lives in ``cfg_clk``: the start write clears it and the
 arriving done of that window sets it. A bin read returns zero while it is
 clear, and the bins are stable while it is set.
+
+Level-table update
+~~~~~~~~~~~~~~~~~~
+
+Each tile keeps its own copy of the 16 levels at its north edge, where its
+engines' branch-metric units read it. The top does not broadcast the whole
+table. After a commit it sends one entry per cycle over an update bus of 11
+wires (``level_write``, ``level_index[3:0]``, ``level_value[5:0]``) that runs
+along the north strip to every tile. Each tile registers the bus at its pins
+and in the next cycle loads the addressed entry of its copy. Each entry of 6
+flops sits behind its own clock gate, which opens only for that load or for a
+reset, so the copy's 96 flops are clocked 16 times per commit.
+
+Counting from the ``clk`` cycle *c* in which the commit is carried out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - *c*
+     - the commit fires, the table in use loads the transfer copy and the
+       update counter starts
+   * - *c* + 1 + *k*
+     - the counter selects entry *k* (0 to 15) of the table in use
+   * - *c* + 2 + *k*
+     - the top's bus register holds entry *k* with ``level_write`` at 1
+   * - *c* + 3 + *k*
+     - every tile's input register holds entry *k*
+   * - *c* + 4 + *k*
+     - entry *k* of every copy holds its new value
+   * - *c* + 19
+     - every copy holds the new table, and the crossing raises its
+       acknowledge
+
+All tiles load an entry in the same cycle, so every tile always holds the same
+table. From *c* + 4 to *c* + 18 that table is mixed, with entries below *k*
+new and the rest old. The crossing holds its acknowledge while the update
+counter or the bus register is busy, so the acknowledge leaves the ``clk``
+domain in cycle *c* + 19, together with the last entry. It then needs at least
+one ``cfg_clk`` period (about four ``clk`` cycles) to reach the register
+port, so ``reg_ack`` of a commit write rises only after every tile holds the
+new table. A commit write takes about 19 ``clk`` cycles (five ``cfg_clk``
+cycles) longer than a window start.
+
+At the ports the rule stays as simple as before. A word whose LLRs leave the
+east port before the commit's ``reg_req`` rises used the old table, and a word
+sampled at the west port after its ``reg_ack`` rises uses the new one. The
+words in between, those in flight while the handshake and the update run,
+are unspecified.
+
+The update runs only inside a commit write, and that write holds the register
+port until ``reg_ack``. A second commit, a level write or a window start can
+therefore not arrive while entries are still on their way. A commit and a
+window start in one write start the window in cycle *c*, so that window may
+count words that saw a mixed table.
+
+A ``clk`` reset in mid-update resets every tile's copy to the default table
+with the tile's ``rst``, and the top's update counter and bus valid with the
+top's copy of the reset, on the same edge. Whatever had been loaded, every
+tile then holds the default. The commit's request is still high, so the
+crossing carries the commit out again after the reset and sends all 16
+entries once more. A ``cfg_clk`` reset in mid-update leaves the ``clk`` side
+to finish it, so the commit is carried out in full even though its
+acknowledge is never taken.
+
+The update does not lengthen any reset. The copies take the default on the
+first reset cycle, and the two registers of the bus are cleared within two
+cycles, well inside the 12 ``clk`` cycles of the shortest ``rst_n``. The
+first word after a reset, sampled at the 5th ``clk`` edge, sees the default
+table in every tile.
+
+We weighed a second way, passing the table from tile to tile over abutting
+west and east pins. It would take the table out of the strip altogether, but
+it costs each tile 96 more east pins with their drivers, a delay cell on each
+of 96 more chain inputs to meet the chain hold budget, and a table that
+reaches tile 15 sixteen cycles after tile 0. The bus leaves 11 wires across
+each cut of the strip instead of 96, takes 85 pins and their input buffers off
+each tile, and adds 11 input flops, 16 clock gates and a 4-to-16 decode to
+it.
 
 Resets
 ~~~~~~
@@ -422,7 +503,8 @@ cover both.
 
 After ``rst_n`` falls, ``out_valid`` follows the stream up to the 4th rising
 edge and is 0 from the 5th. Words in flight are lost, the tag counter
-restarts at 0, and the first word after the reset has no previous tail.
+restarts at 0, and the first word after the reset has no previous tail. The tiles' level
+copies and the table in use return to the default table.
 A reset of one domain alone leaves the other running, and every handshake
 between them returns to idle.
 
@@ -577,7 +659,7 @@ change 10 ps before its own mean clock arrival. With the 8 ps uncertainty and
 the flop's hold time this is the 41 ps of the chain hold budget, met by the
 clock-to-Q of the west tile and one delay cell.
 
-``rst`` and ``level_table`` come from registers in the north strip. Their
+``rst`` and the update bus come from registers in the north strip. Their
 input delay of 620 ps leaves the tile 310 ps from a north pin to its first
 register, which sits at the north edge. The top keeps 500 ps for clock-to-Q,
 the buffered north wires and their fan-out to all 16 tiles once the 120 ps of
@@ -623,9 +705,10 @@ period, and their sum again covers the hop
      - chain register of tile *k* + 1, or the east port stage
      - -20 / 570
      - -20 / 2950
-   * - ``rst``, ``level_table``, ``tile_id`` (input)
+   * - ``rst``, ``level_write``, ``level_index``, ``level_value``,
+       ``tile_id`` (input)
      - north
-     - reset and broadcast registers in the north strip, tie cells
+     - reset and update-bus registers in the north strip, tie cells
      - 0 / 620
      - 0 / 3250
    * - ``scan_in`` (input)

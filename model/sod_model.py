@@ -79,6 +79,28 @@ def check_table(table):
     return table
 
 
+# level-table update
+# The top sends one entry per cycle after the commit fires in cycle c. Entry k
+# reaches every tile's copy in cycle c + 4 + k, and the crossing's acknowledge
+# leaves the clk domain in cycle c + 19.
+UPDATE_FIRST = 4
+UPDATE_ACKNOWLEDGE = UPDATE_FIRST + LEVELS - 1
+
+
+def tile_table(cycle, fire, old, new):
+    """Table that every tile holds in a cycle, for a commit fired at fire."""
+    old = check_table(old)
+    new = check_table(new)
+    loaded = saturate(cycle - fire - UPDATE_FIRST + 1, 0, LEVELS)
+    return new[:loaded] + old[loaded:]
+
+
+def table_for_word(first_use, last_use, fire, old, new):
+    """The one table that a word's engine reads, or None when it is mixed."""
+    tables = {tile_table(cycle, fire, old, new) for cycle in range(first_use, last_use + 1)}
+    return tables.pop() if len(tables) == 1 else None
+
+
 # word packing
 
 def unpack_samples(word):

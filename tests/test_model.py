@@ -149,3 +149,23 @@ def test_packing_round_trip():
     assert model.unpack_samples(model.pack_samples(samples)) == samples
     pairs = [(msb, -1 - msb) for msb in range(-16, 16)]
     assert model.unpack_llrs(model.pack_llrs(pairs)) == pairs
+
+
+def test_level_update_schedule():
+    old = model.default_table()
+    new = model.channel_table(5, 2)
+    fire = 100
+    assert model.tile_table(fire + 3, fire, old, new) == old
+    assert model.tile_table(fire + 4, fire, old, new) == new[:1] + old[1:]
+    assert model.tile_table(fire + 18, fire, old, new) == new[:15] + old[15:]
+    assert model.tile_table(fire + model.UPDATE_ACKNOWLEDGE, fire, old, new) == new
+    assert model.UPDATE_ACKNOWLEDGE == 19
+
+
+def test_word_across_the_update_is_mixed():
+    old = model.default_table()
+    new = model.channel_table(5, 2)
+    fire = 100
+    assert model.table_for_word(60, fire + 3, fire, old, new) == old
+    assert model.table_for_word(fire + 19, fire + 60, fire, old, new) == new
+    assert model.table_for_word(fire, fire + 30, fire, old, new) is None
