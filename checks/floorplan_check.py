@@ -14,7 +14,7 @@ PIN_PLAN = {
     "sod_tile": [
         (r"(smp_in_|llr_in_|scan_in)", "west", "M4"),
         (r"(smp_out_|llr_out_|scan_out)", "east", "M4"),
-        (r"(clk|rst|tile_id|level_table|scan_en)\b", "north", "M5"),
+        (r"(clk|rst|tile_id|level_write|level_index|level_value|scan_en)\b", "north", "M5"),
     ],
     "sod_array": [
         (r"(in_|scan_in)", "west", "M4"),

@@ -34,7 +34,7 @@ set_output_delay {*}$outside -max 2950 $chain_outputs
 set_output_delay {*}$outside -min -20 $chain_outputs
 
 # North pins from the top strip (tile_id is tied at the top)
-set north_inputs [get_ports {rst level_table* tile_id*}]
+set north_inputs [get_ports {rst level_write level_index* level_value* tile_id*}]
 set_input_delay {*}$outside -max 3250 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 

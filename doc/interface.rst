@@ -190,8 +190,8 @@ Status bits:
    * - bit
      - meaning
    * - ``DEFAULT_TABLE``
-     - the default table is in use: set by the clk reset, cleared by every
-       commit that lands
+     - the default table is in use: set by the clk reset, cleared once a
+       commit's update has sent its last entry to the tiles
    * - ``WINDOW_RUNNING``
      - a histogram window is counting
    * - ``WINDOW_DONE``
@@ -210,8 +210,10 @@ Writes to ``LEVEL`` go to the shadow only. A write of ``CONTROL`` with
 ``COMMIT`` copies the shadow into the transfer copy and loads it into the table
 in use in the clk domain, which then sends it to every tile's copy, one entry
 per ``clk`` cycle. The write is acknowledged once every tile holds the new
-table, about 19 ``clk`` cycles after the commit reached the clk domain. All
-tiles change an entry in the same cycle. Words whose LLRs
+table. The clk side sends its acknowledge 19 ``clk`` cycles after the commit
+reached the clk domain, and ``reg_ack`` follows after the acknowledge's
+synchronizer, so a commit write takes about five ``cfg_clk`` cycles longer
+than a window start. All tiles change an entry in the same cycle. Words whose LLRs
 leave the east port before the commit's ``reg_req`` rises used the old table,
 and words sampled at the west port after its ``reg_ack`` rises use the new one.
 The words between are unspecified.
@@ -274,7 +276,10 @@ Outcomes where requests meet
        lands after the reset and ``DEFAULT_TABLE`` is then clear; if it falls
        after, the default table is in use and ``DEFAULT_TABLE`` is set.
        A reset in the middle of the update returns every tile's copy to the
-       default, and the whole update is sent again after the reset.
+       default, and the whole update is sent again after the reset. When a
+       commit is carried out after the reset, words sampled before the 24th
+       ``clk`` edge after ``rst_n`` rises are unspecified, and later ones use
+       the committed table.
        Other accesses wait until the commit has landed
    * - ``cfg_rst_n`` alone
      - the register port clears its state, the shadow returns to the default,

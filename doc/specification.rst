@@ -396,7 +396,8 @@ wires (``level_write``, ``level_index[3:0]``, ``level_value[5:0]``) that runs
 along the north strip to every tile. Each tile registers the bus at its pins
 and in the next cycle loads the addressed entry of its copy. Each entry of 6
 flops sits behind its own clock gate, which opens only for that load or for a
-reset, so the copy's 96 flops are clocked 16 times per commit.
+reset, so each entry is clocked once per commit. A reset wins over a load,
+and the tile's ``rst`` also clears the bus valid in its input register.
 
 Counting from the ``clk`` cycle *c* in which the commit is carried out:
 
@@ -421,10 +422,13 @@ Counting from the ``clk`` cycle *c* in which the commit is carried out:
        acknowledge
 
 All tiles load an entry in the same cycle, so every tile always holds the same
-table. From *c* + 4 to *c* + 18 that table is mixed, with entries below *k*
-new and the rest old. The crossing holds its acknowledge while the update
-counter or the bus register is busy, so the acknowledge leaves the ``clk``
-domain in cycle *c* + 19, together with the last entry. It then needs at least
+table. From *c* + 4 to *c* + 18 that table is mixed: in cycle *c* + 4 + *k*
+entries 0 to *k* are new and the rest old. The ``clk`` side raises its
+acknowledge while its synchronized request is high, once the command has been
+carried out and while the update counter and the bus register are idle. The
+acknowledge of a commit therefore leaves the ``clk`` domain in cycle *c* + 19,
+together with the last entry. The ``DEFAULT_TABLE`` flag clears in cycle
+*c* + 18, once the last entry is on the bus. It then needs at least
 one ``cfg_clk`` period (about four ``clk`` cycles) to reach the register
 port, so ``reg_ack`` of a commit write rises only after every tile holds the
 new table. A commit write takes about 19 ``clk`` cycles (five ``cfg_clk``
@@ -440,22 +444,40 @@ The update runs only inside a commit write, and that write holds the register
 port until ``reg_ack``. A second commit, a level write or a window start can
 therefore not arrive while entries are still on their way. A commit and a
 window start in one write start the window in cycle *c*, so that window may
-count words that saw a mixed table.
+count words that saw a mixed table. A short window can then end before the
+acknowledge returns. Its done flag is a level that holds until the next start,
+so the register port, which takes the done only after the start's
+acknowledge, sets ``WINDOW_DONE`` right after it.
+
+Only a ``cfg_clk`` reset can end a commit write before its update ends. It
+drops the request, so the acknowledge stays low and no late acknowledge can
+complete a later write. A request that reaches the ``clk`` side while entries
+of the old update are still being sent is carried out at once. A commit
+restarts the update at entry 0 with its own table, a window start starts its
+window, and either acknowledge waits until the update is idle.
 
 A ``clk`` reset in mid-update resets every tile's copy to the default table
 with the tile's ``rst``, and the top's update counter and bus valid with the
 top's copy of the reset, on the same edge. Whatever had been loaded, every
 tile then holds the default. The commit's request is still high, so the
-crossing carries the commit out again after the reset and sends all 16
-entries once more. A ``cfg_clk`` reset in mid-update leaves the ``clk`` side
-to finish it, so the commit is carried out in full even though its
-acknowledge is never taken.
+crossing carries the commit out again in the first cycle after the reset and
+sends all 16 entries once more. The same happens when the reset comes just
+after the commit's ``reg_ack`` and the ``cfg_clk`` side sends the command
+again. Counting edges of ``clk`` from the rise of ``rst_n``, the domain leaves
+reset after the 4th edge, the commit loads the table at the 5th and the last
+entry reaches the copies at the 23rd. Words sampled from the 24th edge on use
+the committed table, and earlier ones are unspecified. A ``cfg_clk`` reset in
+mid-update leaves the ``clk`` side to finish it, so the commit is carried out
+in full even though its acknowledge is never taken.
 
 The update does not lengthen any reset. The copies take the default on the
 first reset cycle, and the two registers of the bus are cleared within two
 cycles, well inside the 12 ``clk`` cycles of the shortest ``rst_n``. The
-first word after a reset, sampled at the 5th ``clk`` edge, sees the default
-table in every tile.
+``cfg_clk`` reset's own bound still holds, since the ``clk`` side's
+acknowledge is either already high and falls within three cycles of the
+request, or low and stays low. Unless a commit is carried out again after the
+reset, the first word, sampled at the 5th ``clk`` edge, sees the default table
+in every tile.
 
 We weighed a second way, passing the table from tile to tile over abutting
 west and east pins. It would take the table out of the strip altogether, but
@@ -661,9 +683,10 @@ clock-to-Q of the west tile and one delay cell.
 
 ``rst`` and the update bus come from registers in the north strip. Their
 input delay of 620 ps leaves the tile 310 ps from a north pin to its first
-register, which sits at the north edge. The top keeps 500 ps for clock-to-Q,
-the buffered north wires and their fan-out to all 16 tiles once the 120 ps of
-skew across the array is taken off. Their minimum delay is 0, so the top must
+register, which sits at the north edge. The top keeps 485 ps for clock-to-Q,
+the buffered north wires and their fan-out to all 16 tiles, once the 120 ps of
+skew across the array and 15 ps of derate on the unshared trunk are taken
+off (``952 - 22 = 310 + 120 + 15 + 485``). Their minimum delay is 0, so the top must
 not deliver them before the tile's mean clock arrival, which its repeaters
 and, where needed, hold buffers ensure. ``tile_id`` is tied at the top and
 never switches. It takes the north budget so that the tag compare stays timed

@@ -67,7 +67,9 @@ module sod_array
 
   // tiles
   logic [TILES-1:0][TAG_BITS-1:0] tile_id;
-  logic [TABLE_BITS-1:0]          level_broadcast;
+  logic                           level_write;
+  logic [LEVEL_INDEX_BITS-1:0]    level_index;
+  logic [LEVEL_BITS-1:0]          level_value;
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile_id
     assign tile_id[k] = TAG_BITS'(k);
@@ -77,7 +79,9 @@ module sod_array
     .clk          (clk),
     .rst          (tile_rst),
     .tile_id      (tile_id),
-    .level_table  (level_broadcast),
+    .level_write  (level_write),
+    .level_index  (level_index),
+    .level_value  (level_value),
     .smp_in_valid (smp_valid[TILES-1:0]),
     .smp_in_tag   (smp_tag[TILES-1:0]),
     .smp_in_data  (smp_data[TILES-1:0]),
@@ -155,6 +159,7 @@ module sod_array
   logic                   start_fire;
   logic [TABLE_BITS-1:0]  transfer_table;
   logic [WINDOW_BITS-1:0] transfer_length;
+  logic                   update_busy;
 
   sod_command_crossing u_command_crossing (
     .cfg_clk         (cfg_clk),
@@ -171,6 +176,7 @@ module sod_array
     .relaunch_start  (relaunch_start),
     .clk             (clk),
     .clk_rst         (clk_rst),
+    .update_busy     (update_busy),
     .commit_fire     (commit_fire),
     .start_fire      (start_fire),
     .transfer_table  (transfer_table),
@@ -184,7 +190,10 @@ module sod_array
     .scan_en        (scan_en),
     .commit_fire    (commit_fire),
     .transfer_table (transfer_table),
-    .level_broadcast(level_broadcast),
+    .level_write    (level_write),
+    .level_index    (level_index),
+    .level_value    (level_value),
+    .update_busy    (update_busy),
     .default_in_use (default_in_use)
   );
 

@@ -6,6 +6,7 @@
 // cycle later, after every register the command touches has settled. The
 // copies need no synchronizer because the clk side reads them only in the fire
 // cycle, and a clk reset while the request is high fires the command again.
+// A commit's acknowledge also waits until the level-table update has ended.
 module sod_command_crossing
   import sod_pkg::*;
 (
@@ -26,6 +27,7 @@ module sod_command_crossing
   // clk side
   input  logic                   clk,
   input  logic                   clk_rst,
+  input  logic                   update_busy,
   output logic                   commit_fire,
   output logic                   start_fire,
   output logic [TABLE_BITS-1:0]  transfer_table,
@@ -157,7 +159,7 @@ module sod_command_crossing
       command_acknowledge_q <= 1'b0;
     end else begin
       request_seen_q <= request_synced;
-      command_acknowledge_q <= request_synced && request_seen_q;
+      command_acknowledge_q <= request_synced && request_seen_q && !update_busy;
     end
   end
 

@@ -16,6 +16,7 @@ package sod_pkg;
   localparam int LEVELS = 16;
   localparam int LEVEL_BITS = 6;
   localparam int TABLE_BITS = LEVELS * LEVEL_BITS;
+  localparam int LEVEL_INDEX_BITS = 4;
   localparam int BRANCH_BITS = 6;
   localparam int METRIC_BITS = 8;
   localparam int SUB_BLOCK = 16;

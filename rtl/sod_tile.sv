@@ -5,7 +5,9 @@ module sod_tile
   input  logic                     clk,
   input  logic                     rst,
   input  logic [TAG_BITS-1:0]      tile_id,
-  input  logic [TABLE_BITS-1:0]    level_table,
+  input  logic                     level_write,
+  input  logic [LEVEL_INDEX_BITS-1:0] level_index,
+  input  logic [LEVEL_BITS-1:0]    level_value,
   input  logic                     smp_in_valid,
   input  logic [TAG_BITS-1:0]      smp_in_tag,
   input  logic [WORD_BITS-1:0]     smp_in_data,
@@ -57,7 +59,7 @@ module sod_tile
   logic [ENGINES-1:0] llr_half;
   logic insert;
 
-  // reset, tile index and level table
+  // reset and tile index
   always_ff @(posedge clk) begin
     rst_q <= rst;
   end
@@ -68,8 +70,52 @@ module sod_tile
     tile_id_q <= tile_id;
   end
 
+  // level update bus
+  logic                        level_write_q;
+  logic                        level_bus_clk;
+  logic [LEVEL_INDEX_BITS-1:0] level_index_q;
+  logic [LEVEL_BITS-1:0]       level_value_q;
+
   always_ff @(posedge clk) begin
-    levels <= level_table;
+    if (rst_q) begin
+      level_write_q <= 1'b0;
+    end else begin
+      level_write_q <= level_write;
+    end
+  end
+
+  sod_clock_gate u_level_bus_gate (
+    .clk        (clk),
+    .enable     (level_write),
+    .test_enable(scan_en),
+    .gated_clk  (level_bus_clk)
+  );
+
+  always_ff @(posedge level_bus_clk) begin
+    level_index_q <= level_index;
+    level_value_q <= level_value;
+  end
+
+  // level copy, one clock gate an entry
+  localparam logic [TABLE_BITS-1:0] DEFAULT_LEVELS = default_table();
+
+  for (genvar i = 0; i < LEVELS; i++) begin : g_level
+    logic entry_clk;
+
+    sod_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (rst_q || (level_write_q && level_index_q == LEVEL_INDEX_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst_q) begin
+        levels[i*LEVEL_BITS +: LEVEL_BITS] <= DEFAULT_LEVELS[i*LEVEL_BITS +: LEVEL_BITS];
+      end else begin
+        levels[i*LEVEL_BITS +: LEVEL_BITS] <= level_value_q;
+      end
+    end
   end
 
   // capture

@@ -40,7 +40,7 @@ modes = ["func"]
 input_ns = [0.0, 0.62]
 
 [[timing.port]]
-name = "level_table*"
+name = "level_*"
 modes = ["func"]
 input_ns = [0.0, 0.62]
 
@@ -85,7 +85,7 @@ modes = ["shift"]
 input_ns = [0.0, 3.25]
 
 [[timing.port]]
-name = "level_table*"
+name = "level_*"
 modes = ["shift"]
 input_ns = [0.0, 3.25]
 

@@ -55,13 +55,15 @@ run_level() {
 # Tile of two flops: smp_out_valid has a reset, llr_out_valid has none
 bad_tile() {
   cat > "$1" <<'VERILOG'
-module sod_tile(clk, rst, tile_id, level_table, smp_in_valid, smp_in_tag, smp_in_data, smp_out_valid,
-    smp_out_tag, smp_out_data, llr_in_valid, llr_in_data, llr_out_valid, llr_out_data, scan_en, scan_in,
-    scan_out);
+module sod_tile(clk, rst, tile_id, level_write, level_index, level_value, smp_in_valid, smp_in_tag,
+    smp_in_data, smp_out_valid, smp_out_tag, smp_out_data, llr_in_valid, llr_in_data, llr_out_valid,
+    llr_out_data, scan_en, scan_in, scan_out);
   input clk;
   input rst;
   input [3:0] tile_id;
-  input [95:0] level_table;
+  input level_write;
+  input [3:0] level_index;
+  input [5:0] level_value;
   input smp_in_valid;
   input [3:0] smp_in_tag;
   input [191:0] smp_in_data;

@@ -11,7 +11,9 @@ module tile_reset_tb;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic [3:0] tile_id = 4'd0;
-  logic [95:0] level_table;
+  logic level_write = 1'b0;
+  logic [3:0] level_index = 'x;
+  logic [5:0] level_value = 'x;
   logic smp_in_valid = 1'b0;
   logic [3:0] smp_in_tag = 'x;
   logic [191:0] smp_in_data = 'x;
@@ -29,15 +31,6 @@ module tile_reset_tb;
   sod_tile dut (.*);
 
   always #CLK_HALF_PS clk = ~clk;
-
-  // Default level table, L[4s+p] = 6 a(s) + 3 a(p)
-  int alphabet [4] = '{-3, -1, 1, 3};
-
-  initial begin
-    for (int s = 0; s < 4; s++)
-      for (int p = 0; p < 4; p++)
-        level_table[6 * (4 * s + p) +: 6] = 6'(6 * alphabet[s] + 3 * alphabet[p]);
-  end
 
   // Checks at every falling edge once the reset has been released
   int samples = 0;

@@ -30,7 +30,7 @@ module scan_shift_tb;
   logic cfg_clk = 1'b0;
 
   sod_tile dut (
-    .clk, .rst(1'b0), .tile_id('0), .level_table('0),
+    .clk, .rst(1'b0), .tile_id('0), .level_write(1'b0), .level_index('0), .level_value('0),
     .smp_in_valid(1'b0), .smp_in_tag('0), .smp_in_data('0),
     .smp_out_valid(), .smp_out_tag(), .smp_out_data(),
     .llr_in_valid(1'b0), .llr_in_data('0), .llr_out_valid(), .llr_out_data(),
