@@ -123,22 +123,22 @@ for {set index 0} {$index <= $tile_count} {incr index} {
 make_region west_port [list $core_margin $tile_y [expr {$tile_x0 - $channel}] $tile_top] [dict get $members west]
 make_region east_port [list $east_x0 $tile_y $core_x1 $tile_top] [dict get $members east]
 
-# The level-table broadcast registers sit at the middle of the strip, so that
-# neither end of the broadcast is more than half the row of tiles away. Left
-# free, the placer pulls them to the table at the east end.
-set broadcast {}
+# The level table and its update bus sit at the middle of the strip, so that
+# no tile is more than half the row away from the bus register. Left free, the
+# placer pulls them to the register port at the east end.
+set update {}
 foreach inst [$block getInsts] {
-  if {[regexp $broadcast_regex [plain_name [$inst getName]]]} {
-    lappend broadcast $inst
+  if {[regexp $update_regex [plain_name [$inst getName]]]} {
+    lappend update $inst
   }
 }
-if {$broadcast eq {}} {
-  error "no cells match $broadcast_regex"
+if {$update eq {}} {
+  error "no cells match $update_regex"
 }
-set broadcast_width [snap_up [expr {[share [scan_area $broadcast]] / ($core_y1 - $tile_top)}] $site_width]
+set update_width [snap_up [expr {[share [scan_area $update]] / ($core_y1 - $tile_top)}] $site_width]
 set middle [expr {($core_margin + $core_x1) / 2.0}]
-make_region broadcast [list [expr {$middle - $broadcast_width / 2.0}] $tile_top \
-  [expr {$middle + $broadcast_width / 2.0}] $core_y1] $broadcast
+make_region update [list [expr {$middle - $update_width / 2.0}] $tile_top \
+  [expr {$middle + $update_width / 2.0}] $core_y1] $update
 
 # Pins in line with the tile pins they feed or take
 proc tile_pin_y {inst pin} {
@@ -188,7 +188,7 @@ spread_pins [dict get $leftovers east] $east_layer east $tile_top $core_y1
 # North pins: resets, clk and scan_en at the middle, the register port over its logic
 # The register port, the command crossing and the level table sit at the east end of the
 # strip, next to the bins, so their pins go there too. Pins at the middle would pull about
-# 70 register wires along the strip beside the level-table broadcast.
+# 70 register wires along the strip.
 set middle_pins [concat [port_bits rst_n] [port_bits clk] [port_bits scan_en]]
 spread_pins $middle_pins $north_layer north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
 set register_pins {}

@@ -9,22 +9,22 @@ set tile_pitch_step 0.432
 set tile_y_step 2.16
 
 # Own regions of the top, sized for its cells at the target
-# The north strip keeps 12 rows for the level-table broadcast along it, since 11
-# rows cost timing for no smaller die and 10 rows overflow in a trial route. It
-# holds few cells, so the top's own rows fill to well under the target. The east
-# column is sized for 70% to take back some of that.
+# The strip takes what the columns leave of the target area. Its least height
+# of four rows is set by the update bus, rst and scan_en along it and the
+# tile pins below. The east column is sized for 70%, since the west column at
+# its least width holds few cells.
 set util_target 0.66
 set util_low 0.62
 set util_high 0.70
 set growth_share 0.05
 set core_margin 1.08
-set north_least 3.24
+set north_least 1.08
 set west_least 2.16
 set east_least 4.32
 set east_target 0.70
 set west_regex {^u_west_port\.}
 set east_regex {^(u_east_port|u_histogram)\.}
-set broadcast_regex {^u_level_table\.(level_broadcast_q|broadcast_load_q|u_broadcast_gate)}
+set update_regex {^u_level_table\.}
 set grow_passes 40
 set tap_distance 25
 

@@ -20,7 +20,9 @@ set tap_area [expr {0.108 * $row_height}]
 set area_per_row [expr {$core_width * $util_target - $taps_per_row * $tap_area}]
 set rows [expr {int(ceil($cell_area * (1.0 + $growth_share) / $area_per_row / $row_height))}]
 set rows [expr {$rows + $rows % 2}]
-puts [format "outline: %.1f um2 of cells with scan, %d rows of %d sites" $cell_area $rows $sites]
+puts [format "outline: %.1f um2 of cells with scan ask for %d rows of %d sites, frozen at %d" \
+  $cell_area $rows $sites $tile_rows]
+set rows $tile_rows
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 tile_tracks
@@ -31,8 +33,8 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
   core_x0 core_y0 core_x1 core_y1
 puts [format "die %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
-# Engines by name, chain registers by the east pins they drive, table copy
-# and reset by the north pins they load
+# Engines by name, chain registers by the east pins they drive, the update
+# bus and reset by the north pins they load, and the level copy by name
 set members {engine_0 {} engine_1 {} chain_west {} chain_east {} north {}}
 foreach inst [$block getInsts] {
   if {[regexp $engine_regex [plain_name [$inst getName]] -> engine] && $engine in {0 1}} {
@@ -47,7 +49,7 @@ foreach bterm [$block getBTerms] {
     dict lappend members chain_east {*}[flop_driving $bterm]
   }
 }
-foreach base {level_table rst tile_id} {
+foreach base {level_write level_index level_value rst tile_id} {
   foreach pin [port_bits $base] {
     dict lappend members north {*}[flops_loading [$block findBTerm $pin]]
   }
@@ -139,9 +141,9 @@ spread_pins $west $west_layer west $gap_low $gap_high
 spread_pins $east $east_layer east $gap_low $gap_high
 
 # North pins, with the clock in the middle
-set table [port_bits level_table]
-set north [concat [lrange $table 0 47] [port_bits tile_id] [port_bits rst] [port_bits clk] \
-  [port_bits scan_en] [lrange $table 48 end]]
+set update [concat [port_bits level_write] [port_bits level_index] [port_bits level_value]]
+set north [concat [lrange $update 0 4] [port_bits tile_id] [port_bits rst] [port_bits clk] \
+  [port_bits scan_en] [lrange $update 5 end]]
 spread_pins $north $north_layer north $core_x0 $core_x1
 
 set placed 0

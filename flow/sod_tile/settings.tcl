@@ -2,9 +2,11 @@
 set top_module sod_tile
 
 # Outline
-# The width is fixed by the row of 16 tiles, and the height follows from the
-# synthesized area, so the final utilization lands on the target.
+# The width is fixed by the row of 16 tiles. The height followed from the
+# synthesized area until the outline was frozen at 694 rows (188.46 um), and
+# the floorplan now reports the rows that the area alone would ask for.
 set tile_width 30.4
+set tile_rows 694
 set util_target 0.68
 set util_low 0.62
 set util_high 0.70
