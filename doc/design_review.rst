@@ -7,7 +7,9 @@ reading of the plan added the lane-segment case. Each row gives the failing
 case, its severity, what the plan does about it, and the test or run in this
 repository that covers it. Rows 1 to 7 come from the first review, row 8 from
 the second, rows 9 and 10 were found while writing the specification, and
-row 11 in the first full sign-off run of the array.
+row 11 in the first full sign-off run of the array. Rows 12 to 18 come from
+the review of the level-table update bus, which replaced the 96-bit
+broadcast after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,69 @@ row 11 in the first full sign-off run of the array.
      - Sign-off's gate-level runs of the bench from three random starts and
        from all ones, on both netlists; ``+test=reset_min`` starts with no
        reset.
+   * - 12
+     - ``cfg_rst_n`` of minimum length while a commit's update is still
+       being sent drops the request. The next control write can then reach
+       the clk side before the old update ends, and if the acknowledge rose
+       at the end of the update whatever the request, that late acknowledge
+       would complete the next write before its own update.
+     - high
+     - The clk side raises its acknowledge only while its synchronized
+       request is high, so a dropped request gets none. A commit that fires
+       during an update restarts it at entry 0, and every acknowledge waits
+       until the update is idle.
+     - Bench run ``+test=reset_cfg``: ``cfg_rst_n`` at 12 ns started in each
+       cycle across a commit and its update, then a commit or a window start
+       as the first access; words after that write's ``reg_ack`` are checked
+       on its table.
+   * - 13
+     - A ``clk`` reset in mid-update, or just before ``reg_ack``, is followed
+       by the commit again, so the first words after the reset see the
+       default or a mixed table. The plan said the first word after a reset
+       always sees the default.
+     - medium
+     - The specification and interface now say that when a commit is
+       carried out after the reset, words sampled before the 24th ``clk``
+       edge after ``rst_n`` rises are unspecified, and later ones use the
+       committed table.
+     - Bench run ``+test=reset_min``: ``rst_n`` at its minimum length
+       started in each cycle across the update and around ``reg_ack``, with
+       the words from the 24th edge checked on the table that the port rule
+       gives.
+   * - 14
+     - A commit and a window start in one write with a window of one word:
+       the window's done reaches the register port about three ``cfg_clk``
+       cycles before the longer acknowledge. If the start cleared
+       ``WINDOW_DONE`` on completion, that done would be lost.
+     - medium
+     - None needed in the design: the done is a level until the next start,
+       and the port takes it after the acknowledge. The specification says
+       so.
+     - Bench run ``+test=registers``: commit and start in one write with
+       windows of 1, 2, 8 and 16 words under traffic.
+   * - 15
+     - The north budget of 620 ps input delay and 500 ps for the top left no
+       room for the 5% derate on about 150 ps of unshared trunk between the
+       bus register and tiles 0 and 15.
+     - medium
+     - The top's share is 485 ps, with 15 ps of derate written into the sum.
+     - Sign-off's setup check of the top with the tiles' views, and flat
+       timing of the array with every tile's parasitics (``make checks``).
+   * - 16
+     - The floorplan still sized the strip for the 96-bit broadcast.
+     - medium
+     - The strip's least height is four rows, and the level table and its
+       bus registers sit in a region at the middle of the strip.
+     - The floorplan check in ``make checks`` and run record
+       runs/array_update_1.rst.
+   * - 17
+     - Reset and load can meet in the tile's copy in the first reset cycle.
+     - low
+     - Reset wins, and the tile's ``rst`` also clears the bus valid.
+     - Bench run ``+test=reset_min`` (reset in each cycle of the update).
+   * - 18
+     - ``DEFAULT_TABLE`` had no defined clear point in the update.
+     - low
+     - It clears once the last entry is on the bus, in cycle *c* + 18.
+     - Bench runs ``+test=registers`` and ``+test=reset_min`` read it after
+       each commit.

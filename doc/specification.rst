@@ -577,20 +577,20 @@ and the final layout, whose outlines are fixed with the RTL.
        entry at the north edge
    * - north strip
      - full width x about 10 um
-     - 540 x 3.24 um (12 rows)
-     - register port and command crossing at the east end, the level-table
-       broadcast registers at the middle, reset and clock trunk
+     - 540 x 1.08 um (4 rows)
+     - register port and command crossing at the east end, the level table
+       and its update bus registers at the middle, reset and clock trunk
    * - west port column
      - about 2 um x tile height
      - 2.16 x 188.46 um
      - input port registers in line with tile 0's sample pins
    * - east port column
      - about 4 um x tile height
-     - 17.01 x 188.46 um
+     - 17.06 x 188.46 um
      - output port registers in line with tile 15's LLR pins, the whole
        histogram and the register port's bin read mux
 
-The die is 542.16 x 196.56 um (2.76:1). Pins follow the data.
+The die is 542.16 x 194.40 um (2.79:1). Pins follow the data.
 Sample and LLR pins for symbols 0-15 lie along engine 0's half of the edge and
 symbols 16-31 along engine 1's. Tile pins on the west and east edges use M4,
 each east pin at exactly the y of its west twin, and north pins use M5.
@@ -600,25 +600,26 @@ east end, over the logic they serve.
 Channels and columns carry no tile-to-tile logic, and the channels are
 placement blockages. All tiles are placed R0.
 
-The tile's height follows from its synthesized area. Cells grow about 15%
-from the scan netlist to the routed layout (clock tree, hold cells and
-repair), so the outline allows for 16%, and the routed tile fills 67.8% of
-its core (5,484 um2). Logic that both engines share, such as terms of the
-level table, stays in the band between the two engine fences.
+The tile's height first followed from its synthesized area. Cells grow about
+15% from the scan netlist to the routed layout (clock tree, hold cells and
+repair), so the outline allowed for 16%. It was then frozen at 694 rows, and
+the routed tile with the update bus fills 67.9% of its core (5,484 um2).
+Logic that both engines share, such as terms of the level table, stays in the
+band between the two engine fences.
 
-The level table sits at the east end with the register port, but its 96
-broadcast registers sit in a region at the middle of the strip, so that no
-tile is more than half the row from them. Left to the placer they went to the
-east end, and the broadcast then crossed 470 um to tile 0 in one cycle.
+The level table sits in a region at the middle of the strip with its update
+counter and bus register, so that no tile is more than half the row from the
+bus register. Left to the placer, it would go to the register port at the
+east end, and the 96-bit broadcast that it replaced then crossed 470 um to
+tile 0 in one cycle.
 
-The top's own rows hold about 2,960 um2 of cells in 5,420 um2, so they fill to
-55% against the 66% target. The strip is set by its wires, not its cells. The
-level-table broadcast, ``rst`` and ``scan_en`` run its whole length (about 100
-nets), and a trial global route overflows on 10 rows (9,505 gcell edges) where
-12 rows leave 361, all of them at the pin edges of tiles 0 and 15 and at the
-strip's east end. Eleven rows give no smaller die, because the die height
-snaps to 2.16 um. Filling the strip would need the histogram in it, which
-missed timing by 886 ps (run record runs/array_place_7.rst).
+The strip used to be sized by its wires. The 96-bit broadcast, ``rst`` and
+``scan_en`` ran its whole length, a trial global route overflowed on 10 rows,
+and 12 rows left the top's own regions at 55% against the 66% target (run
+record runs/array_place_13.rst). The update bus leaves 13 wires along the
+strip, so its height now follows from the top's cells like the columns'. The
+top's own regions of 4,267 um2 hold 2,910 um2 of routed cells, 68.2%, and the
+die is one 2.16 um step lower (run record runs/array_update_1.rst).
 
 Chain hold budget
 ~~~~~~~~~~~~~~~~~
@@ -752,10 +753,10 @@ and 15.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 354335b. Its last change started the tile's
-assertions after a reset of four cycles or more, which leaves the netlist as
-it was. The final outlines are those of the floorplan table: the tile at
-30.348 x 188.460 um (67.8% routed utilization against 68%) and the die at
-542.16 x 196.56 um, in which the top's own regions fill to 55% against 66%
-(an open item). A later change to the RTL needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit 354335b, with the tile at 30.348 x 188.460 um
+and the die at 542.16 x 196.56 um, in which the top's own regions filled to
+55% against 66%. That miss of the floorplan check is the reason for the one
+change since, the level-table update bus (commit d1e61fa), which had its own
+review (doc/design_review.rst, rows 12 to 18). The tile keeps its frozen
+outline, and the die is now 542.16 x 194.40 um. A later change to the RTL
+needs a reason from a report, a review or a failing test.

@@ -34,3 +34,7 @@ tile_place_8,2026-12-23,6361fc6,sod_tile,place,0.0,0.0,-18.2,,,3377.8,61.6,23881
 tile_route_3,2026-12-23,6361fc6,sod_tile,final,0.0,0.0,4.0,0,0,3720.1,67.8,25015
 array_place_19,2026-12-23,6361fc6,sod_array,place,0.0,0.0,-8.8,,,2670.3,49.2,21725
 array_route_3,2026-12-23,6361fc6,sod_array,final,0.0,0.0,0.6,0,0,2961.3,54.6,21708
+tile_place_9,2026-12-23,0c91d43,sod_tile,place,0.0,0.0,-18.2,,,3384.8,61.7,22227
+tile_route_4,2026-12-23,0c91d43,sod_tile,final,0.0,0.0,5.2,0,0,3723.6,67.9,25166
+array_place_20,2026-12-23,0c91d43,sod_array,place,0.0,0.0,-10.2,,,2644.2,62.0,18531
+array_route_4,2026-12-23,0c91d43,sod_array,final,0.0,0.0,5.5,0,0,2910.3,68.2,21643
