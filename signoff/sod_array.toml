@@ -47,10 +47,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets of the two domains, each synchronized in its own domain"
 
-[[mutants.keep]]
-module = "sod_lockup"
-reason = "the lock-up latches carry only scan data, which the functional bench cannot observe on both RTL and netlists; scan shift through every chain is tested by its own simulation of the routed netlists"
-
 [[allow]]
 what = "latch"
 names = ["u_clk_chain_lockup*", "u_cfg_chain_lockup*"]

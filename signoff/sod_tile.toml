@@ -115,10 +115,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched during placement"
 
-[[mutants.keep]]
-module = "sod_lockup"
-reason = "the lock-up latches carry only scan data, which the functional bench cannot observe on both RTL and netlists; scan shift through every chain is tested by its own simulation of the routed netlists"
-
 [[allow]]
 what = "latch"
 names = ["g_lockup*"]
