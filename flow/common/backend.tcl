@@ -30,9 +30,23 @@ proc open_clocked_stage {name} {
   func_mode
 }
 
-# The HB delay cells, which the flow's dont-use bars with every xp cell, serve hold repair
+# The HB delay cells, which the flow's dont-use bars with every xp cell, serve hold repair alone
+# Freed for the whole stage, they served setup repair and repair_design as
+# buffers too: 451 of the routed tile's 2,944 HB cells were setup repair's
+# rebuffer cells, 47 to 81 ps each at SS, one on each of 27 of its 60 worst
+# paths, and the top had 516 of them and 169 slew buffers. They are freed
+# for each hold repair and barred again after it.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc allow_hold_cells {} {
-  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  unset_dont_use $::hold_cells
+}
+proc bar_hold_cells {} {
+  set_dont_use $::hold_cells
+}
+proc repair_hold {args} {
+  allow_hold_cells
+  repair_timing -hold {*}$args
+  bar_hold_cells
 }
 
 # Worst and total negative slack of one corner, setup then hold
@@ -112,10 +126,9 @@ proc build_gated_trees {} {
 # The margins of each stage are the level's settings.
 proc repair_clocked_timing {} {
   global hold_margin_cts
-  allow_hold_cells
   set cts_setup_margin 10
   repair_timing -setup -setup_margin $cts_setup_margin
-  repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $cts_setup_margin
+  repair_hold -hold_margin $hold_margin_cts -setup_margin $cts_setup_margin
 }
 
 # Port buffers
@@ -208,7 +221,7 @@ proc route_level {} {
   repair_design
   func_mode
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold {*}$::hold_route_options -setup_margin $route_setup_margin
+  repair_hold {*}$::hold_route_options -setup_margin $route_setup_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
@@ -255,8 +268,10 @@ proc route_level {} {
     func_mode
     # A hold cell that does not route is taken back with its round, so hold
     # gets two rounds more than setup.
+    allow_hold_cells
     repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $routed_hold_margin \
       -hold_args {-hold_missed_only}
+    bar_hold_cells
     corner_slacks repaired
     set violations [count_violations $drc_report]
     set faults [wiring_faults]

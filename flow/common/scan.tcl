@@ -189,6 +189,82 @@ proc serpentine {insts column} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Clock gate nearest a register's clock pin, through buffers and inverters, or {} where none gates it
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return {}
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# Boustrophedon order of each clock gate's flops in turn
+# A hop between flops of two gates is timed over two branches of the tree that
+# part above the gates, where the early and late derates take more than the
+# common part gives back, and a hop of a few um then needs a hold cell. In
+# order of place alone, 367 of the 382 scan hops with a hold cell in the top's
+# full east column (five gates, mixed by the placer) and 884 of 968 in the
+# tile joined flops of two gates. Each gate's flops are ordered on their own,
+# and from where the chain stands the next gate is the one with an end
+# nearest, entered at that end.
+proc gate_serpentine {insts column x y} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set runs {}
+  dict for {gate members} $groups {
+    lappend runs [serpentine $members $column]
+  }
+  set order {}
+  while {$runs ne {}} {
+    set best {}
+    set best_distance {}
+    set index 0
+    foreach run $runs {
+      foreach end {0 1} {
+        lassign [inst_center [lindex $run [expr {$end ? "end" : 0}]]] end_x end_y
+        set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best [list $index $end]
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    lassign $best index end
+    set run [lindex $runs $index]
+    set runs [lreplace $runs $index $index]
+    if {$end} {
+      set run [lreverse $run]
+    }
+    lappend order {*}$run
+    lassign [inst_center [lindex $run end]] x y
+  }
+  return $order
+}
+
 # Lock-up latch that a scan_in net feeds, also through the buffers of timing-driven placement
 proc lockup_behind {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -274,8 +350,8 @@ proc stitch_chain {bterm latch flops} {
 # Chains from every scan_in port that feeds a lock-up latch, split among the flops of the latch's clock
 # Each chain starts at the free flop nearest its scan_in pin and ends at the one nearest its
 # scan_out pin, since the hops at the ends have the tightest budgets. Chains of one clock take
-# bands of equal flop count from the top down between them, each in boustrophedon order from
-# the west.
+# bands of equal flop count from the top down between them, each in boustrophedon order over
+# one clock gate's flops after another.
 proc stitch_scan_chains {column} {
   set block [ord::get_db_block]
   set chains [dict create]
@@ -331,7 +407,7 @@ proc stitch_scan_chains {column} {
       set start $end
       lassign [lindex $members $index] y bterm latch
       lassign [lindex $ends $index] head tail
-      set order [concat [list $head] [serpentine $band $column] [list $tail]]
+      set order [concat [list $head] [gate_serpentine $band $column {*}[inst_center $head]] [list $tail]]
       stitch_chain $bterm $latch $order
       puts [format "scan: %s, %d flops on %s" [$bterm getName] [llength $order] $clock]
       incr stitched [llength $order]

@@ -4,7 +4,6 @@ source $common/setup.tcl
 source $common/backend.tcl
 
 open_clocked_stage 5_cts
-allow_hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
