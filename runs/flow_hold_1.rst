@@ -260,8 +260,9 @@ not tried.
 On the update-bus floorplan
 ---------------------------
 
-The same two changes were then applied on top of commit 0c91d43, whose north
-strip is four rows high (runs/array_update_1.rst). There the top's hold cells
+The same two changes were then applied on top of commit 0c91d43 (giving
+commit 27b5b1c), whose north strip is four rows high
+(runs/array_update_1.rst). There the top's hold cells
 had risen to 7.58% of its cell area, over the 7% limit, for the same reason:
 the east column's scan hops between gates. With the changes (runs tile_route_5
 and array_route_5):
