@@ -195,6 +195,7 @@ checks: checks-self-test finish-tile finish-array
 # tile and the top, one at a time, as each run takes most of the machine.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-tile signoff-array
@@ -203,9 +204,9 @@ signoff: checks
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-array
 signoff-tile: finish-tile
-	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sod_tile
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_tile
 signoff-array: finish-array
-	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sod_array
+	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_array
 
 # Hand-off views
 # The top's GDS holds the tiles. The tile goes with its abstract and a timing view per corner,
@@ -238,15 +239,22 @@ handoff: $(HANDOFF_FILES)
 LAYOUT_GROUPS := placement,macros,grid,routing,parasitics,corners,slack,clocks,constrained,sdc,exceptions,electrical
 
 .PHONY: ci ci-model ci-function ci-flow ci-layout ci-early
-ci: ci-model ci-function ci-flow ci-layout ci-early
+# The function checks run beside the flow, with 6 cores for sign-off next to the router's 8,
+# and the layout and early groups run together once the flow has ended. ci-layout and
+# ci-early read the databases that ci-flow built.
+CI_FUNCTION_CORES ?= $(SIGNOFF_CORES)
+
+ci: ci-model
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow CI_FUNCTION_CORES=6
+	$(MAKE) -j2 --output-sync=target ci-layout ci-early SIGNOFF_CORES=7
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
 
 ci-function:
-	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
-	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
+	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
 
 ci-flow:
 	$(MAKE) synth equiv check-sdc place
@@ -255,11 +263,11 @@ ci-flow:
 	$(MAKE) equiv-final-self-test equiv-final
 	$(MAKE) checks
 
-ci-layout: ci-flow
+ci-layout:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_tile_layout
 	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_array_layout
 
-ci-early: ci-flow
+ci-early:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early
 	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_array/pnr/4_place.def --out $(BUILD)/signoff/ci_array_early
 

@@ -49,7 +49,11 @@
     "seconds": 40,
     "instance": "dut.u_tile[0]",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=ties",
+      "+test=levels",
+      "+test=levelchange"
     ]
   },
   "spec": "doc/specification.rst",
