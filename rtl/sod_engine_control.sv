@@ -308,14 +308,18 @@ module sod_engine_control
   end
 
 `ifndef SYNTHESIS
-  // Checks start after a reset of at least four cycles. A shorter pulse comes
-  // only from the synchronizers' random state at power-up, and it need not
-  // reach the rest of the array on the same edges.
+  // Checks start after a reset of at least four cycles with scan_en low. A
+  // shorter pulse comes only from the synchronizers' random state at power-up,
+  // and it need not reach the rest of the array on the same edges. Scan shift
+  // leaves the state, and in a netlist the tiles' rst, to the chains.
   logic [2:0] reset_cycles = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (scan_en) begin
+      reset_cycles <= '0;
+      reset_seen <= 1'b0;
+    end else if (!rst) begin
       reset_cycles <= '0;
     end else if (reset_cycles != 3'd4) begin
       reset_cycles <= reset_cycles + 3'd1;
