@@ -202,12 +202,27 @@ def case_ties():
     return {"tables": {"": table}, "stream": stream, "outputs": {"": outputs}}
 
 
+LEVELS_FLAT_SAMPLE = -12
+LEVELS_FLAT_WORDS = 1024
+LEVELS_FLAT_BIN = 28
+
+
 def case_levels():
     table = model.channel_table(7, 2, amplitudes=(-3, -1.2, 0.8, 3), offset=1)
     words = Channel(505, 2.5).words(table, 200)
     rng = random.Random(506)
     gaps = [rng.choice([0] * 6 + [1, 2, 5, 8, 9, 12]) for _ in words]
-    return {"tables": {"": table}, "stream": model.stream_from_gaps(gaps, words)}
+
+    # On this table a run of words at -12 gives all 64 LLRs a magnitude of
+    # 28, so the window over the case carries bin 28 into its upper half.
+    words += [constant_word(LEVELS_FLAT_SAMPLE)] * LEVELS_FLAT_WORDS
+    gaps += [0] * LEVELS_FLAT_WORDS
+    stream = model.stream_from_gaps(gaps, words)
+    outputs = model.run_stream(stream, table)
+    counts = model.histogram([llr for _, llr in outputs])
+    require(counts[LEVELS_FLAT_BIN] >= BIN_HALF + 256,
+            f"bin {LEVELS_FLAT_BIN} holds only {counts[LEVELS_FLAT_BIN]} counts")
+    return {"tables": {"": table}, "stream": stream, "outputs": {"": outputs}}
 
 
 def case_levelchange():
@@ -292,7 +307,8 @@ CASES_IN_ORDER = [
      "so compares tie and state metrics become equal"),
     ("levels", case_levels,
      "an asymmetric table (main tap 7, post-cursor 2, inner levels moved, offset 1) and its "
-     "matching channel, with a few gaps"),
+     "matching channel, with a few gaps, then 1024 words at -12 back to back, whose LLRs "
+     "all have magnitude 28, so bin 28 passes 65,535 counts in one window"),
     ("levelchange", case_levelchange,
      "back to back, the first half through the channel of table A and the second half "
      "through that of table B (main tap 5, post-cursor 4)"),
