@@ -53,7 +53,8 @@
       "+test=gaps",
       "+test=ties",
       "+test=levels",
-      "+test=levelchange"
+      "+test=levelchange",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",

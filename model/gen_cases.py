@@ -73,11 +73,11 @@ takes a word (the 5th rising edge of ``clk`` after ``rst_n`` rises). A word
 taken at edge *t* is presented on ``out_llr`` from edge *t* + 66, and the
 output words follow the input order.
 
-The level-change case has no ``levels.hex`` or ``out.hex``. It has
-``levelchange.levels_a.hex`` with the default table and
-``levelchange.levels_b.hex`` with a second table, and ``levelchange.out_a.hex``
-and ``levelchange.out_b.hex`` hold every word decoded with table A and with
-table B. Which words were in flight at the commit is decided by the testbench.
+The two-table cases ``levelchange`` and ``levelpatch`` have no ``levels.hex``
+or ``out.hex``. Each has ``NAME.levels_a.hex`` with the default table and
+``NAME.levels_b.hex`` with a second table, and ``NAME.out_a.hex`` and
+``NAME.out_b.hex`` hold every word decoded with table A and with table B.
+Which words were in flight at a commit is decided by the testbench.
 
 {cases}
 In ``segments`` the first and last word of each segment are guard words and
@@ -234,6 +234,29 @@ def case_levelchange():
             "stream": model.stream_from_gaps([0] * len(words), words)}
 
 
+# Table B moves only the first and the last entry, so a test can switch tables
+# with two level writes. A table with only one of the two moved must still
+# change nearly every word, so that a half-sent update shows.
+PATCH_ENTRIES = {0: -22, 15: 22}
+
+
+def case_levelpatch():
+    table_a = model.default_table()
+    table_b = tuple(PATCH_ENTRIES.get(entry, level) for entry, level in enumerate(table_a))
+    words = Channel(1010, 2.5).words(table_a, 200)
+    stream = model.stream_from_gaps([0] * len(words), words)
+    outputs_a = model.run_stream(stream, table_a)
+    outputs_b = model.run_stream(stream, table_b)
+    for entry, level in PATCH_ENTRIES.items():
+        mixed = list(table_a)
+        mixed[entry] = level
+        outputs = model.run_stream(stream, tuple(mixed))
+        apart = sum(llr not in (a[1], b[1]) for (_, llr), a, b in zip(outputs, outputs_a, outputs_b))
+        require(apart >= len(words) * 9 // 10, f"only {apart} words show entry {entry} alone")
+    return {"tables": {"_a": table_a, "_b": table_b}, "stream": stream,
+            "outputs": {"_a": outputs_a, "_b": outputs_b}}
+
+
 SEGMENTS = 24
 SEGMENT_WORDS = 10
 INSTANCES = 4
@@ -312,6 +335,9 @@ CASES_IN_ORDER = [
     ("levelchange", case_levelchange,
      "back to back, the first half through the channel of table A and the second half "
      "through that of table B (main tap 5, post-cursor 4)"),
+    ("levelpatch", case_levelpatch,
+     "the default channel, back to back, with the default table as A and as B the "
+     "default table with entries 0 and 15 moved to -22 and 22"),
     ("segments", case_segments,
      "one lane dealt in segments of 10 consecutive lane words, back to back inside a "
      "segment and 12 to 30 idle cycles between segments"),

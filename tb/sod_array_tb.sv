@@ -9,6 +9,8 @@ module sod_array_tb;
   // stream and register map
   localparam int LATENCY = 66;
   localparam int HEAD_WINDOW = 9;
+  localparam int UPDATE_CYCLES = 19;
+  localparam int COMMITTED_EDGE = 24;
   localparam int READABLE_FALL = 1;
   localparam int MAX_LINES = 2048;
   localparam int MAX_EXITS = 8192;
@@ -227,10 +229,12 @@ module sod_array_tb;
   int           table_after;
   int           change_req_edge;
   int           change_ack_edge;
+  int           table_lock;
   int           exit_count;
   int           exit_edge [MAX_EXITS];
   bit           exit_known [MAX_EXITS];
   logic [383:0] exit_word [MAX_EXITS];
+  logic [383:0] exit_seen [MAX_EXITS];
   int           checked_words [2];
   int           skipped_words;
   int           latency_min;
@@ -250,6 +254,7 @@ module sod_array_tb;
     flight.delete();
     table_before = 0;
     table_after = 0;
+    table_lock = -1;
     change_req_edge = NEVER;
     change_ack_edge = NEVER;
     exit_count = 0;
@@ -304,6 +309,21 @@ module sod_array_tb;
       if (exit_at <= change_req_edge) use_table = table_before;
       else if (word.in_edge > change_ack_edge) use_table = table_after;
     end
+
+    // Table 2 stands for whichever of A and B is in use. The first word that
+    // tells them apart fixes the choice for the rest of the run.
+    if (use_table == 2) begin
+      if (table_lock < 0 && out_a[word.index] !== out_b[word.index]) begin
+        if (llr === out_a[word.index]) table_lock = 0;
+        else if (llr === out_b[word.index]) table_lock = 1;
+        else begin
+          fail($sformatf("%s word %0d matches neither table at edge %0d: against A %s", case_name, word.index,
+                         exit_at, first_difference(llr, out_a[word.index])));
+          return;
+        end
+      end
+      use_table = (table_lock < 0) ? 0 : table_lock;
+    end
     if (use_table < 0) begin
       skipped_words++;
     end else begin
@@ -323,6 +343,7 @@ module sod_array_tb;
     exit_edge[exit_count] = exit_at;
     exit_known[exit_count] = (use_table >= 0);
     exit_word[exit_count] = (use_table >= 0) ? expected : 'x;
+    exit_seen[exit_count] = llr;
     exit_count++;
   endfunction
 
@@ -346,6 +367,7 @@ module sod_array_tb;
   bit   track_change;
 
   real  ack_rise_ns;
+  real  last_req_ns;
 
   always @(posedge reg_ack) begin
     ack_rise_edge = clk_edges;
@@ -531,6 +553,28 @@ module sod_array_tb;
     drive_idle(use_x);
   endtask
 
+  // Back-to-back words from the vectors until the edge traffic_stop. The
+  // last word sent loses its known result when the vectors give it a head.
+  int traffic_stop;
+
+  task automatic send_until_stop(int first);
+    int index;
+    index = first;
+    while (clk_edges + 1 <= traffic_stop) begin
+      if (index >= word_count) begin
+        fail($sformatf("bench ran out of %s words", case_name));
+        return;
+      end
+      drive_word(index, word_count - 1);
+      last_sent_edge = clk_edges + 1;
+      index++;
+      clk_step();
+    end
+    drive_idle(1'b0);
+    if (flight.size() > 0 && index < word_count && word_gap(index) < HEAD_WINDOW)
+      flight[flight.size() - 1].known = 1'b0;
+  endtask
+
   // Junk words run on until the first edge that takes a word after the
   // next clk reset. A word followed by junk within the head window loses its
   // known result.
@@ -568,6 +612,7 @@ module sod_array_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     last_req_edge = clk_edges;
+    last_req_ns = $realtime;
     if (track_change) change_req_edge = clk_edges;
 
     waited = 0;
@@ -654,6 +699,16 @@ module sod_array_tb;
     end
   endtask
 
+  // Entries where tables A and B differ, written with the values of one of them
+  task automatic write_changed_entries(int table_index);
+    logic [5:0] value;
+    for (int e = 0; e < 16; e++) begin
+      if (levels_a[e][5:0] === levels_b[e][5:0]) continue;
+      value = (table_index == 0) ? levels_a[e][5:0] : levels_b[e][5:0];
+      reg_write(ADDR_LEVEL + 10'(e), {26'b0, value});
+    end
+  endtask
+
   task automatic expect_table(logic [7:0] levels [16], string what);
     for (int e = 0; e < 16; e++)
       reg_expect(ADDR_LEVEL + 10'(e), 32'hFFFF_FFFF, {26'b0, levels[e][5:0]}, $sformatf("%s LEVEL[%0d]", what, e));
@@ -677,8 +732,10 @@ module sod_array_tb;
     end
   endfunction
 
-  // 0: match, 1: mismatch, 2: not computable from the exit log
-  function automatic int window_compare(int start, int length, bins_t counts, output string detail);
+  // 0: match, 1: mismatch, 2: not computable from the exit log. With seen
+  // set the sums come from the words as they left, known or not.
+  function automatic int window_compare(int start, int length, bins_t counts, output string detail,
+                                        input bit seen = 1'b0);
     bins_t sums;
     for (int b = 0; b < BINS; b++) sums[b] = 0;
     detail = "";
@@ -687,6 +744,10 @@ module sod_array_tb;
       return 2;
     end
     for (int k = start; k < start + length; k++) begin
+      if (seen) begin
+        add_word_bins(sums, exit_seen[k]);
+        continue;
+      end
       if (!exit_known[k]) begin
         detail = $sformatf("word %0d of the window has no known result", k - start);
         return 2;
@@ -710,8 +771,17 @@ module sod_array_tb;
     end
   endtask
 
+  function automatic int first_exit_after(int edge_number);
+    for (int k = 0; k < exit_count; k++) begin
+      if (exit_edge[k] > edge_number) return k;
+    end
+    return exit_count;
+  endfunction
+
   // The window's first word lies between exits lo and hi of the exit log.
-  task automatic check_window(int lo, int hi, int length, string what);
+  int window_first;
+
+  task automatic check_window(int lo, int hi, int length, string what, bit seen = 1'b0);
     bins_t counts;
     string detail;
     string first_detail;
@@ -720,9 +790,11 @@ module sod_array_tb;
     read_bins(counts);
     computable = 1'b0;
     first_detail = "";
+    window_first = -1;
     for (int k = lo; k <= hi; k++) begin
-      result = window_compare(k, length, counts, detail);
+      result = window_compare(k, length, counts, detail, seen);
       if (result == 0) begin
+        window_first = k;
         note($sformatf("%s: %0d-word window matched%s", what, length,
                        (lo == hi) ? "" : $sformatf(" from exit %0d of %0d..%0d", k, lo, hi)));
         return;
@@ -866,6 +938,8 @@ module sod_array_tb;
 
   // level table change under traffic
   task automatic test_levelchange();
+    int ack_cycles;
+    int ack_cfg_cycles;
     load_case("levelchange");
     if (!has_table_b) fail("levelchange needs tables A and B");
     if (!levels_are_default(levels_a)) fail("levelchange table A is not the default table");
@@ -888,6 +962,15 @@ module sod_array_tb;
         change_ack_edge = ack_rise_edge;
         if (last_sent_edge <= change_ack_edge) fail("bench: traffic ended before the commit landed");
         note($sformatf("commit request at edge %0d, acknowledge at edge %0d", change_req_edge, change_ack_edge));
+
+        // The update alone takes 19 clk cycles, so an earlier reg_ack cannot
+        // have waited for the last entry.
+        ack_cycles = ack_rise_edge - change_req_edge;
+        ack_cfg_cycles = int'($ceil((ack_rise_ns - last_req_ns) / CFG_PERIOD_NS));
+        note($sformatf("commit reg_req to reg_ack: %0d clk cycles, %0d cfg_clk cycles", ack_cycles, ack_cfg_cycles));
+        if (ack_cycles < UPDATE_CYCLES)
+          fail($sformatf("commit reg_ack rose %0d clk cycles after reg_req, the update takes %0d",
+                         ack_cycles, UPDATE_CYCLES));
       end
     join
     wait_drain();
@@ -1131,6 +1214,63 @@ module sod_array_tb;
 
     // bin 31 passes 2^16, so the carry into the upper half is counted
     test_case("clean", 1'b0, 1'b0);
+    commit_start_windows();
+  endtask
+
+  // A commit and a window start in one write under traffic. The window starts
+  // as the update begins, so a short window ends before the acknowledge and
+  // its done must still set WINDOW_DONE once the write completes. The counted
+  // words may have seen a mixed table, so the bins are summed from the words
+  // as they left.
+  task automatic commit_start_windows();
+    int lengths [4];
+    int in_use;
+    int lo;
+    int hi;
+    int last_counted;
+    string what;
+
+    load_case("levelpatch");
+    if (!has_table_b) fail("histogram needs levelpatch tables A and B");
+    lengths = '{1, 2, 8, 16};
+    in_use = 0;
+    foreach (lengths[i]) begin
+      what = $sformatf("commit and start, window of %0d", lengths[i]);
+      clear_scoreboard();
+      write_changed_entries(1 - in_use);
+      reg_write(ADDR_WINDOW_LENGTH, 32'(lengths[i]));
+      table_before = in_use;
+      table_after = 1 - in_use;
+      traffic_stop = NEVER;
+      clk_step();
+      fork
+        send_until_stop(1);
+        begin
+          while (exit_count < 4) cfg_step();
+          track_change = 1'b1;
+          reg_command(COMMIT | WINDOW_START, 40);
+          track_change = 1'b0;
+          change_ack_edge = ack_rise_edge;
+          traffic_stop = ack_rise_edge + 12;
+        end
+      join
+      wait_drain();
+      in_use = 1 - in_use;
+
+      // The start fires at least 19 clk cycles before the acknowledge leaves
+      // the clk domain, which bounds the window's first word from above.
+      lo = first_exit_after(change_req_edge);
+      hi = first_exit_after(change_ack_edge - UPDATE_CYCLES);
+      if (hi < lo) fail($sformatf("%s: reg_ack rose %0d clk cycles after reg_req", what, change_ack_edge - change_req_edge));
+      wait_window_done(lo + lengths[i], what);
+      check_window(lo, hi, lengths[i], what, 1'b1);
+      last_counted = exit_edge[window_first + lengths[i] - 1];
+      note($sformatf("%s: last counted word left %0d clk cycles before reg_ack, %0d words on the old table, %0d on the new",
+                     what, change_ack_edge - last_counted, checked_words[table_before], checked_words[table_after]));
+      if (checked_words[table_before] < 3 || checked_words[table_after] < 10)
+        fail($sformatf("%s: %0d words checked on the old table, %0d on the new", what,
+                       checked_words[table_before], checked_words[table_after]));
+    end
   endtask
 
   // rst_n in mid-traffic: the words leaving in the four edges after the fall
@@ -1337,6 +1477,96 @@ module sod_array_tb;
     wait_window_done(base + 6, "first window after cfg_rst_n");
     check_window(base, base, 6, "first window after cfg_rst_n");
     note("window over cfg_rst_n unreadable, next window readable");
+    cut_commit_sweep();
+  endtask
+
+  // cfg_rst_n at its minimum length falls in each cfg_clk cycle of a commit
+  // write of table B, from the cycle of its reg_req to just past its reg_ack.
+  // The master drops its request with the fall. The first control write
+  // after the reset is a commit of the default shadow, or a start of a short
+  // window. The cut commit is carried out in full or dropped, so the words
+  // sampled after the next reg_ack must use table A after the commit, and
+  // after the start whichever of A and B the cut commit left. WINDOW_LENGTH
+  // also resets, so the start needs a length write ahead of it.
+  localparam int CUT_CYCLES = 11;
+  localparam int CUT_WINDOW = 2;
+
+  task automatic cut_commit(int offset, bit then_start, inout int in_use, inout int landed);
+    int base;
+    string what;
+    what = $sformatf("cfg_rst_n %0d cfg_clk cycles into a commit, then %s", offset,
+                     then_start ? "a window start" : "a commit");
+    clear_scoreboard();
+    table_before = in_use;
+    table_after = then_start ? 2 : 0;
+    traffic_stop = NEVER;
+    fork
+      send_until_stop(1);
+      begin
+        reg_we = 1'b1;
+        reg_addr = ADDR_CONTROL;
+        reg_wdata = COMMIT;
+        reg_req = 1'b1;
+        change_req_edge = clk_edges;
+        repeat (offset) begin
+          @(cfg_cb);
+          if (cfg_cb.reg_ack === 1'b1) begin
+            #(CFG_DRIVE_NS);
+            reg_req = 1'b0;
+          end
+        end
+        @(negedge cfg_clk);
+        cfg_reset_fall();
+        reg_req = 1'b0;
+        #(MIN_RESET_NS);
+        cfg_reset_rise();
+        cfg_until(cfg_rise_edge + 2);
+        if (then_start) begin
+          reg_write(ADDR_WINDOW_LENGTH, 32'(CUT_WINDOW));
+          base = exit_count;
+          reg_command(WINDOW_START, 40);
+        end else begin
+          reg_command(COMMIT, 40);
+        end
+        change_ack_edge = ack_rise_edge;
+        traffic_stop = ack_rise_edge + 12;
+      end
+    join
+
+    // The next table B goes to the shadow while the words drain.
+    fork
+      wait_drain();
+      begin
+        write_changed_entries(1);
+        if (then_start) wait_window_done(base + CUT_WINDOW, what);
+      end
+    join
+    if (checked_words[0] + checked_words[1] < 10)
+      fail($sformatf("%s: only %0d words checked after the next reg_ack", what, checked_words[0] + checked_words[1]));
+    in_use = then_start ? ((table_lock < 0) ? in_use : table_lock) : 0;
+    if (then_start && table_lock == 1) landed++;
+    if (verbose) note($sformatf("%s: table %s in use", what, (in_use == 0) ? "A" : "B"));
+  endtask
+
+  task automatic cut_commit_sweep();
+    int in_use;
+    int landed;
+
+    load_case("levelpatch");
+    if (!has_table_b) fail("reset_cfg needs levelpatch tables A and B");
+    clear_scoreboard();
+    reset_pulse(1'b0, 1'b1, MIN_RESET_NS);
+    wait_cfg_ready();
+    reg_command(COMMIT, 40);
+    write_changed_entries(1);
+    in_use = 0;
+    landed = 0;
+    for (int offset = 0; offset < CUT_CYCLES; offset++) begin
+      cut_commit(offset, 1'b1, in_use, landed);
+      cut_commit(offset, 1'b0, in_use, landed);
+    end
+    note($sformatf("cut commits: %0d of %0d carried out before a window start, every commit after the reset exact",
+                   landed, CUT_CYCLES));
   endtask
 
   // minimum resets from a random start
@@ -1405,6 +1635,8 @@ module sod_array_tb;
 
   // rst_n at its minimum length swept over a commit handshake and over a
   // window's done crossing
+  localparam int SWEEP_WORDS = 48;
+
   task automatic reset_sweeps();
     int span;
     int offset;
@@ -1415,7 +1647,9 @@ module sod_array_tb;
     int commit_done_edge;
     real fall_ns;
     real commit_ack_ns;
+    real sweep_start_ns;
     int expect_b;
+    int least;
     int flag;
     int base;
     int last_exit;
@@ -1442,13 +1676,20 @@ module sod_array_tb;
 
     // A reset that falls before reg_ack rises is followed by the commit, and
     // one that falls after it leaves the default table. The falls step by
-    // one clk cycle, so some land within a cycle of the acknowledge.
-    for (int d = -6; d <= span + 16; d++) begin
+    // one clk cycle over the whole handshake, so some land within a cycle of
+    // the acknowledge, and by four cycles before the request and after the
+    // handshake. Words go from the first edge that takes one. With the
+    // commit pending at the fall they use table B from the 24th edge after
+    // the rise, otherwise table A from the first word. A request raised in
+    // the reset follows the rule at the port instead, table B after its
+    // reg_ack.
+    for (int d = -6; d <= span + 16; d += (d >= -2 && d < span) ? 1 : 4) begin
       clear_scoreboard();
       reset_pulse(1'b1, 1'b0, MIN_RESET_NS);
       wait_clk_ready();
       cfg_wait(4);
       expect_status(1, -1, -1, 0, $sformatf("before commit %0d", d));
+      sweep_start_ns = $realtime;
       fork
         begin
           if (d < 0) begin
@@ -1457,6 +1698,7 @@ module sod_array_tb;
             cfg_step();
           end
           reg_command(COMMIT, 120);
+          if (d < 0) change_ack_edge = ack_rise_edge;
         end
         begin
           if (d >= 0) begin
@@ -1470,8 +1712,15 @@ module sod_array_tb;
           clk_reset_fall();
           fall_edge = clk_fall_edge;
           fall_ns = clk_fall_ns;
+          expect_b = (ack_rise_ns < sweep_start_ns) ? 1 : 0;
+          table_before = expect_b;
+          table_after = expect_b;
+          if (expect_b == 1) change_req_edge = fall_edge;
           #(MIN_RESET_NS);
           clk_reset_rise();
+          if (expect_b == 1 && d >= 0) change_ack_edge = clk_rise_edge + COMMITTED_EDGE - 1;
+          wait_clk_ready();
+          send_words(0, SWEEP_WORDS, 1'b0, 1'b1);
         end
       join
       commit_req_edge = last_req_edge;
@@ -1483,7 +1732,8 @@ module sod_array_tb;
       cfg_wait(4);
       read_status(status);
       flag = int'(status[DEFAULT_TABLE]);
-      expect_b = (fall_ns < commit_ack_ns) ? 1 : 0;
+      if (expect_b != ((fall_ns < commit_ack_ns) ? 1 : 0))
+        fail($sformatf("bench: rst_n %0d cycles after the commit request, reg_ack seen out of order", fall_edge - commit_req_edge));
       if (flag != 1 - expect_b)
         fail($sformatf("rst_n %0d cycles after the commit request (acknowledge %0d to %0d): DEFAULT_TABLE %0d, expected %0d",
                        offset, commit_ack_edge - commit_req_edge, commit_done_edge - commit_req_edge, flag, 1 - expect_b));
@@ -1491,13 +1741,23 @@ module sod_array_tb;
                                   d, offset, commit_ack_edge - commit_req_edge, commit_done_edge - commit_req_edge,
                                   commit_ack_ns - fall_ns, flag));
       outcomes[expect_b]++;
-      table_before = expect_b;
-      table_after = expect_b;
-      clk_step();
-      send_words(0, 8, 1'b0, 1'b1);
       wait_drain();
-      if (checked_words[expect_b] < 7)
-        fail($sformatf("rst_n %0d cycles after the commit request: %0d words checked", offset, checked_words[expect_b]));
+      if (exit_count != SWEEP_WORDS || exit_edge[0] != accept_edge + LATENCY)
+        fail($sformatf("rst_n %0d cycles after the commit request: %0d of %0d words left, the first at edge %0d, expected %0d",
+                       offset, exit_count, SWEEP_WORDS, exit_edge[0], accept_edge + LATENCY));
+      if (expect_b == 0) begin
+        least = SWEEP_WORDS - 1;
+      end else if (d >= 0) begin
+        least = SWEEP_WORDS - (COMMITTED_EDGE - 5) - 1;
+      end else begin
+        least = accept_edge + SWEEP_WORDS - 2 - change_ack_edge;
+        if (least < 4)
+          fail($sformatf("bench: reg_ack %0d edges after rst_n rose leaves %0d words to check",
+                         change_ack_edge - clk_rise_edge, least));
+      end
+      if (checked_words[expect_b] < least)
+        fail($sformatf("rst_n %0d cycles after the commit request: %0d words checked on table %s, expected %0d",
+                       offset, checked_words[expect_b], (expect_b == 1) ? "B" : "A", least));
     end
     note($sformatf("commit sweep: %0d outcomes on the default table, %0d on table B", outcomes[0], outcomes[1]));
 
@@ -1505,10 +1765,13 @@ module sod_array_tb;
     // follows the one putting its last word on out_valid. An earlier fall
     // reaches the histogram before that word is counted. Words sent after
     // the reset must neither finish the cut window nor change a finished one.
+    // The falls step by one clk cycle from two cycles before the last word to
+    // twelve after it, which covers the done's crossing to cfg_clk, and by
+    // three cycles outside that range.
     length = 6;
     reg_write(ADDR_WINDOW_LENGTH, 32'(length));
     outcomes = '{0, 0};
-    for (int d = -8; d <= 30; d++) begin
+    for (int d = -8; d <= 30; d += (d >= -2 && d < 12) ? 1 : 3) begin
       clear_scoreboard();
       reset_pulse(1'b1, 1'b0, MIN_RESET_NS);
       wait_clk_ready();
@@ -1605,6 +1868,8 @@ module sod_array_tb;
     cfg_rise_edge = 0;
     ack_rise_edge = 0;
     ack_fall_edge = 0;
+    ack_rise_ns = 0.0;
+    last_req_ns = 0.0;
     last_req_edge = 0;
     last_done_edge = 0;
     last_sent_edge = 0;
