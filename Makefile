@@ -95,6 +95,8 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 
 # $(call equiv_stage,LEVEL,CLOCKS,EXTRA_KEY)
 define equiv_stage
+$(BUILD)/$(1)/synth/$(1).ref.v $(BUILD)/$(1)/synth/$(1).ref.v.boxes: $(BUILD)/$(1)/synth/$(1).v
+	@test -s $$@ || { echo "synthesis of $(1) wrote no $$@"; exit 1; }
 $(eval $(call input_stamp,$(BUILD)/$(1)/synth/equiv.sha,$(call equiv_run,synth/equiv.yaml) $(2) $(3),$(EQUIV) --version,$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).ref.v))
 $(BUILD)/$(1)/synth/equiv.txt: $(BUILD)/$(1)/synth/equiv.sha
 	@echo "equivalence of $(1)"
@@ -256,12 +258,13 @@ ci-function:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
 	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
 
+# The flow's own stages run one at a time.
 ci-flow:
-	$(MAKE) synth equiv check-sdc place
+	$(MAKE) -j1 synth equiv check-sdc place
 	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
-	$(MAKE) route finish-tile finish-array
-	$(MAKE) equiv-final-self-test equiv-final
-	$(MAKE) checks
+	$(MAKE) -j1 route finish-tile finish-array
+	$(MAKE) -j1 equiv-final-self-test equiv-final
+	$(MAKE) -j1 checks
 
 ci-layout:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_tile_layout
