@@ -1,0 +1,156 @@
+#!/bin/bash
+# Sequential equivalence of the surviving mutants with the RTL, by k-induction
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/checks/mutant_proofs
+work=$root/build/mutant_proofs
+limit=${PROOF_TIMEOUT:-900}
+survivors=(3 10 106 108)
+self_test_mutants=(106 3)
+
+fail() {
+  echo "mutant_proofs: FAIL, cannot run: $*"
+  exit 1
+}
+
+for tool in sby yosys yosys-smtbmc yices-smt2 z3 yosys-abc python3 setsid; do
+  command -v "$tool" > /dev/null || fail "no $tool on PATH"
+done
+for number in "${survivors[@]}"; do
+  [ -s "$here/mutant_$number.sv" ] && [ -s "$here/mutant_$number.sby" ] || fail "mutant_$number.sv or .sby missing"
+done
+mkdir -p "$work/rtl" || fail "cannot create $work/rtl"
+
+# Mutated copies
+# Each copy is renamed to MODULE_mutant. The .sby files read MODULE_mutant.sv for the proof and
+# MODULE_observable.sv for a change at the same place that does reach the outputs.
+copy() {
+  local name=$1 module=$2 file=$3 old=$4 new=$5
+  python3 "$here/mutate.py" "$root/$file" "$work/rtl/$name.sv" \
+    --module "$module" --rename "${module}_mutant" --old "$old" --new "$new" || fail "cannot make $name"
+}
+
+copy sod_histogram_mutant sod_histogram rtl/sod_histogram.sv \
+  $'    if (rst || start_fire) begin\n      decode_valid_q <= 1\'b0;' \
+  $'    if (start_fire) begin\n      decode_valid_q <= 1\'b0;'
+copy sod_histogram_observable sod_histogram rtl/sod_histogram.sv \
+  $'    if (rst || start_fire) begin\n      decode_valid_q <= 1\'b0;' \
+  $'    if (rst) begin\n      decode_valid_q <= 1\'b0;'
+copy sod_engine_mutant sod_engine rtl/sod_engine.sv \
+  "forward_tail <= 1'b0;" "forward_tail <= 1'b1;"
+copy sod_engine_observable sod_engine rtl/sod_engine.sv \
+  "forward_tail <= forward_valid;" "forward_tail <= 1'b0;"
+copy sod_command_crossing_mutant sod_command_crossing rtl/sod_command_crossing.sv \
+  "if (clk_reset_status && !clk_reset_seen_q && (command_request_q || relaunch))" \
+  "if (clk_reset_status && clk_reset_seen_q && (command_request_q || relaunch))"
+copy sod_command_crossing_observable sod_command_crossing rtl/sod_command_crossing.sv \
+  $'      end else if (!acknowledge_synced) begin\n        acknowledge_void_q <= 1\'b0;' \
+  $'      end else if (1\'b0) begin\n        acknowledge_void_q <= 1\'b0;'
+copy sod_reorder_mutant sod_reorder rtl/sod_reorder.sv \
+  "assign write = llr_valid[OWNER] && " "assign write = (OWNER == 1 || llr_valid[OWNER]) && "
+copy sod_reorder_observable sod_reorder rtl/sod_reorder.sv \
+  "assign write = llr_valid[OWNER] && " "assign write = (OWNER != 1 && llr_valid[OWNER]) && "
+
+# One SymbiYosys task, at most two at a time
+# Each task runs in a session of its own. The abc engines leave the task's process group, so a
+# task that runs out of time is ended by its session id, and 124 stands for the time-out.
+run_task() {
+  local number=$1 task=$2
+  local dir=$work/mutant_${number}_$task
+  local start=$SECONDS status pid process
+  (cd "$here" && exec setsid sby -f -d "$dir" "mutant_$number.sby" "$task") > "$dir.log" 2>&1 &
+  pid=$!
+  while kill -0 "$pid" 2> /dev/null; do
+    if [ $((SECONDS - start)) -ge "$limit" ]; then
+      for process in $(ps -eo pid=,sid= | awk -v session="$pid" '$2 == session {print $1}'); do
+        kill "$process" 2> /dev/null
+      done
+      wait "$pid"
+      echo "124 $((SECONDS - start))" > "$dir.result"
+      return
+    fi
+    sleep 2
+  done
+  wait "$pid"
+  status=$?
+  echo "$status $((SECONDS - start))" > "$dir.result"
+}
+
+run_tasks() {
+  local task=$1 number
+  shift
+  for number in "$@"; do
+    rm -f "$work/mutant_${number}_$task.result"
+    run_task "$number" "$task" &
+    while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+      wait -n
+    done
+  done
+  wait
+}
+
+# exit status and seconds of a finished task
+result() {
+  local file=$work/mutant_$1_$2.result
+  [ -s "$file" ] && cat "$file" || echo "none 0"
+}
+
+if [ "${1:-}" = "--self-test" ]; then
+  wrong=0
+  echo "self-test case: a pattern that matches nothing (expect a failure)"
+  if python3 "$here/mutate.py" "$root/rtl/sod_engine.sv" "$work/rtl/stale.sv" --module sod_engine \
+      --rename sod_engine_mutant --old "forward_tail <= 1'bx;" --new "forward_tail <= 1'b1;" 2>&1 | sed 's/^/    /'; then
+    echo "self-test stale pattern: accepted, WRONG"; wrong=$((wrong + 1))
+  else
+    echo "self-test stale pattern: refused, as expected"
+  fi
+  run_tasks observable "${self_test_mutants[@]}"
+  for number in "${self_test_mutants[@]}"; do
+    echo "self-test case: observable change beside mutant $number (expect a failed proof)"
+    read -r status seconds < <(result "$number" observable)
+    log=$work/mutant_${number}_observable.log
+    step=$(grep -o 'failed assertion .* step [0-9]*' "$log" | head -1 | grep -o '[0-9]*$')
+    if [ "$status" = 2 ] && grep -q 'DONE (FAIL, rc=2)' "$log" && [ -n "$step" ]; then
+      echo "self-test observable change $number: outputs differ at step $step, found in $seconds s, as expected"
+    else
+      tail -5 "$log" | sed 's/^/    /'
+      echo "self-test observable change $number: no counterexample (exit $status), WRONG"; wrong=$((wrong + 1))
+    fi
+  done
+  cases=$((1 + ${#self_test_mutants[@]}))
+  echo "self-test: $((cases - wrong)) passed, $wrong failed"
+  [ $wrong -eq 0 ]
+  exit $?
+fi
+
+run_tasks proof "${survivors[@]}"
+
+passed=0
+failed=0
+for number in "${survivors[@]}"; do
+  read -r status seconds < <(result "$number" proof)
+  log=$work/mutant_${number}_proof.log
+  depth=$(grep -o '^proof: depth [0-9]*' "$here/mutant_$number.sby" | grep -o '[0-9]*$')
+  if [ "$status" = 0 ] && grep -q 'DONE (PASS, rc=0)' "$log" && grep -q 'successful proof by k-induction' "$log"; then
+    echo "mutant $number: PASS, k-induction at depth $depth in $seconds s"
+    passed=$((passed + 1))
+  else
+    case $status in
+      124) why="time-out after $limit s" ;;
+      none) why="no result" ;;
+      *) why=$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' "$log" | tail -1) ;;
+    esac
+    grep -E 'failed assertion|returned' "$log" | sed 's/^/    /'
+    echo "mutant $number: FAIL, ${why:-exit $status} (log $log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "mutant_proofs: $passed passed, $failed failed"
+if [ $failed -eq 0 ]; then
+  echo "mutant_proofs: PASS"
+else
+  echo "mutant_proofs: FAIL"
+fi
+[ $failed -eq 0 ]
