@@ -184,7 +184,7 @@ broadcast after the RTL freeze.
      - None needed in the design: the done is a level until the next start,
        and the port takes it after the acknowledge. The specification says
        so.
-     - Bench run ``+test=registers``: commit and start in one write with
+     - Bench run ``+test=histogram``: commit and start in one write with
        windows of 1, 2, 8 and 16 words under traffic.
    * - 15
      - The north budget of 620 ps input delay and 500 ps for the top left no

@@ -548,7 +548,8 @@ each entering a tile at ``scan_in[i]`` and leaving at ``scan_out[i]`` through a
 lock-up latch, with a matching pin pair on the two edges. The top has one
 chain for its ``clk`` flops (16) and one for its ``cfg_clk`` flops (17). At
 about 5,000 flops a tile each chain holds about 5,000 flops, half the limit of
-10,000. Stitching follows placement and the clock-tree leaves.
+10,000. Stitching follows placement, one clock gate's flops at a time, since a
+hop between two gates' branches of the tree needs a hold cell.
 
 Physical plan
 -------------
@@ -603,7 +604,7 @@ placement blockages. All tiles are placed R0.
 The tile's height first followed from its synthesized area. Cells grow about
 15% from the scan netlist to the routed layout (clock tree, hold cells and
 repair), so the outline allowed for 16%. It was then frozen at 694 rows, and
-the routed tile with the update bus fills 67.9% of its core (5,484 um2).
+the routed tile with the update bus fills 66.8% of its core (5,484 um2).
 Logic that both engines share, such as terms of the level table, stays in the
 band between the two engine fences.
 
@@ -618,7 +619,7 @@ The strip used to be sized by its wires. The 96-bit broadcast, ``rst`` and
 and 12 rows left the top's own regions at 55% against the 66% target (run
 record runs/array_place_13.rst). The update bus leaves 13 wires along the
 strip, so its height now follows from the top's cells like the columns'. The
-top's own regions of 4,267 um2 hold 2,910 um2 of routed cells, 68.2%, and the
+top's own regions of 4,267 um2 hold 2,891 um2 of routed cells, 67.7%, and the
 die is one 2.16 um step lower (run record runs/array_update_1.rst).
 
 Chain hold budget
