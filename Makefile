@@ -240,23 +240,30 @@ handoff: $(HANDOFF_FILES)
 # slack, unless signoff/pending lists the item.
 LAYOUT_GROUPS := placement,macros,grid,routing,parasitics,corners,slack,clocks,constrained,sdc,exceptions,electrical
 
-.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early
-# The function checks run beside the flow, with 6 cores for sign-off next to the router's 8,
-# and the layout and early groups run together once the flow has ended. ci-layout and
-# ci-early read the databases that ci-flow built.
-CI_FUNCTION_CORES ?= $(SIGNOFF_CORES)
+.PHONY: ci ci-model ci-function ci-function-tile ci-function-array ci-flow ci-layout ci-layout-tile \
+	ci-layout-array ci-early
+# The function checks of both levels run beside the flow. Their bench builds hold one core
+# each for minutes, so the tile's checks get 3 cores and the array's mutant runs 7, next to
+# the router's 8. The layout groups of both levels and the early groups then run together,
+# on the databases that ci-flow built.
+CI_TILE_CORES ?= $(SIGNOFF_CORES)
+CI_ARRAY_CORES ?= $(SIGNOFF_CORES)
 
 ci: ci-model
-	$(MAKE) -j2 --output-sync=target ci-function ci-flow CI_FUNCTION_CORES=6
-	$(MAKE) -j2 --output-sync=target ci-layout ci-early SIGNOFF_CORES=7
+	$(MAKE) -j3 --output-sync=target ci-function-tile ci-function-array ci-flow CI_TILE_CORES=3 CI_ARRAY_CORES=7
+	$(MAKE) -j3 --output-sync=target ci-layout-tile ci-layout-array ci-early SIGNOFF_CORES=5
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
 
-ci-function:
-	$(SIGNOFF) run signoff/sod_tile.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
-	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
+ci-function: ci-function-tile ci-function-array
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/sod_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
+
+ci-function-array:
+	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_ARRAY_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
 
 # The flow's own stages run one at a time.
 ci-flow:
@@ -266,8 +273,12 @@ ci-flow:
 	$(MAKE) -j1 equiv-final-self-test equiv-final
 	$(MAKE) -j1 checks
 
-ci-layout:
+ci-layout: ci-layout-tile ci-layout-array
+
+ci-layout-tile:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_tile_layout
+
+ci-layout-array:
 	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_array_layout
 
 ci-early:
