@@ -96,9 +96,9 @@ unconstrained endpoint, an unmatched constraint, an illegal macro, an
 unconnected supply, an unrouted net or negative slack that signoff/pending
 does not list; and early sign-off on each placed level. The function
 checks run beside the flow, and the layout and early groups beside each
-other. It took 25 minutes in a clean clone of commit 3a158a9 (40 minutes with the
-function checks of both levels one after the other, and 36 before the
-flow ran beside them).
+other. It took 25 minutes in a clean clone of commit 3a158a9 (40 minutes
+with the function checks of both levels one after the other, and 36 before
+the flow ran beside them).
 
 Other targets:
 
