@@ -42,12 +42,17 @@ proc report_skew {label entries limit} {
   lassign [lindex $sorted 0] low low_pin
   lassign [lindex $sorted end] high high_pin
   set skew [expr {$high - $low}]
+  set total 0.0
+  foreach entry $entries {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  set mean [expr {$total / [llength $entries]}]
   set verdict [expr {$skew <= $limit ? "pass" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "%-22s flops %6d  arrival %6.1f to %6.1f ps  skew %6.1f ps  limit %.0f ps  %s  (earliest %s, latest %s)" \
-          $label [llength $entries] $low $high $skew $limit $verdict $low_pin $high_pin]
+  puts [format "%-22s flops %6d  arrival %6.1f to %6.1f ps  mean %6.1f ps  skew %6.1f ps  limit %.0f ps  %s  (earliest %s, latest %s)" \
+          $label [llength $entries] $low $high $mean $skew $limit $verdict $low_pin $high_pin]
   return $sorted
 }
 
@@ -64,6 +69,42 @@ if {[dict exists $arrivals top]} {
   lappend everything {*}[dict get $arrivals top]
 }
 report_skew "array (tiles and top)" $everything $array_limit
+
+# Arrival at each tile's clk pin, taken at the first cells inside the tile
+set pin_arrivals {}
+foreach tile $tile_instances {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    cannot_run "no cell inside $tile on its clk pin"
+  }
+  set arrival {}
+  foreach pin $loads {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      cannot_run "no clock arrival at [get_full_name $pin]"
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    if {$arrival eq {} || $middle < $arrival} {
+      set arrival $middle
+    }
+  }
+  lappend pin_arrivals $arrival
+  puts [format "%-22s clk pin arrival %6.1f ps" $tile $arrival]
+}
+set neighbour_skew 0.0
+for {set index 1} {$index < [llength $pin_arrivals]} {incr index} {
+  set step [expr {abs([lindex $pin_arrivals $index] - [lindex $pin_arrivals [expr {$index - 1}]])}]
+  set neighbour_skew [expr {max($neighbour_skew, $step)}]
+}
+set sorted [lsort -real $pin_arrivals]
+puts [format "%-22s clk pin arrival %6.1f to %6.1f ps  largest step between neighbours %.1f ps" \
+        "tile clk pins" [lindex $sorted 0] [lindex $sorted end] $neighbour_skew]
 
 if {$failures} {
   puts "clock_skew: FAIL ($failures items)"
