@@ -191,7 +191,8 @@ def check(tile_path, array_path, tile_abstract, max_flops):
     return tile_passed and array_passed
 
 
-# Self-test: a tile of two chains and a top that joins 16 of them with a chain of its own
+# Self-test
+# A tile of two chains, and a top that joins 16 of them and adds one chain.
 
 def tile_example(folder, name, chain_flops, tied=0):
     cells = {}

@@ -1,15 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan added the lane-segment case. Each row gives the failing
-case, its severity, what the plan does about it, and the test or run in this
-repository that covers it. Rows 1 to 7 come from the first review, row 8 from
-the second, rows 9 and 10 were found while writing the specification, and
-row 11 in the first full sign-off run of the array. Rows 12 to 18 come from
-the review of the level-table update bus, which replaced the 96-bit
-broadcast after the RTL freeze.
+Before design work, the planned design was reviewed with only the requirements
+and the plan at hand, by working concrete cases through it. Each row below is a
+case that broke the planned design, with its severity, the fix or the reason
+for none, and the test or run that covers it. Rows 1 to 7 came from the first
+review and row 8, the lane-segment case, from a second reading. Rows 9 and 10
+were found while the specification was written, and row 11 in the first full
+sign-off run of the array. Rows 12 to 18 come from the review of the
+level-table update bus, which replaced the 96-bit broadcast after the RTL
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ broadcast after the RTL freeze.
      - Bench run ``+test=reset_min`` sweeps ``rst_n`` over 39 offsets of a
        window's done crossing, each followed by bin reads.
    * - 7
-     - Word A, 9 idle cycles, word B. The plan marked B as a segment start
-       and dropped A's tail, although the tile still held it.
+     - Word A, 9 idle cycles, word B. The planned design marked B as a
+       segment start and dropped A's tail, although the tile still held it.
      - low
      - The forward side always uses the previous valid word's tail since
        reset. Only the backward side has the 9-cycle window for the next
@@ -164,8 +164,8 @@ broadcast after the RTL freeze.
    * - 13
      - A ``clk`` reset in mid-update, or just before ``reg_ack``, is followed
        by the commit again, so the first words after the reset see the
-       default or a mixed table. The plan said the first word after a reset
-       always sees the default.
+       default or a mixed table. The planned design had the first word after
+       a reset always see the default.
      - medium
      - The specification and interface now say that when a commit is
        carried out after the reset, words sampled before the 24th ``clk``
@@ -181,9 +181,9 @@ broadcast after the RTL freeze.
        cycles before the longer acknowledge. If the start cleared
        ``WINDOW_DONE`` on completion, that done would be lost.
      - medium
-     - None needed in the design: the done is a level until the next start,
-       and the port takes it after the acknowledge. The specification says
-       so.
+     - None needed in the design. The done is a level until the next start,
+       and the port takes it after the acknowledge, as the specification
+       states.
      - Bench run ``+test=histogram``: commit and start in one write with
        windows of 1, 2, 8 and 16 words under traffic.
    * - 15

@@ -4,8 +4,8 @@ Gladex-SOD interface
 ``sod_array`` takes 32 PAM4 samples per ``clk`` cycle from the lane equalizer on
 its west edge and gives 64 LLRs per cycle to the FEC decoder on its east edge.
 A register port on ``cfg_clk`` at the north edge loads the level table and
-reads the LLR-magnitude histogram. Every figure here is exact for the
-build with two engines per tile.
+reads the LLR-magnitude histogram. The figures here are exact for the build
+with two engines per tile.
 
 Top ports
 ---------
@@ -190,13 +190,13 @@ Status bits:
    * - bit
      - meaning
    * - ``DEFAULT_TABLE``
-     - the default table is in use: set by the clk reset, cleared once a
-       commit's update has sent its last entry to the tiles
+     - the default table is in use (set by the clk reset and cleared once a
+       commit's update has sent its last entry to the tiles)
    * - ``WINDOW_RUNNING``
      - a histogram window is counting
    * - ``WINDOW_DONE``
-     - the bin-read qualifier: the last started window has finished and the
-       bins may be read
+     - the bin-read qualifier, set when the last started window has finished
+       and the bins may be read
    * - ``CLK_RESET``
      - the clk domain is in reset
 
@@ -213,10 +213,10 @@ per ``clk`` cycle. The write is acknowledged once every tile holds the new
 table. The clk side sends its acknowledge 19 ``clk`` cycles after the commit
 reached the clk domain, and ``reg_ack`` follows after the acknowledge's
 synchronizer, so a commit write takes about five ``cfg_clk`` cycles longer
-than a window start. All tiles change an entry in the same cycle. Words whose LLRs
-leave the east port before the commit's ``reg_req`` rises used the old table,
-and words sampled at the west port after its ``reg_ack`` rises use the new one.
-The words between are unspecified.
+than a window start. All tiles change an entry in the same cycle. Words whose
+LLRs leave the east port before the commit's ``reg_req`` rises used the old
+table, and words sampled at the west port after its ``reg_ack`` rises use the
+new one. The words between are unspecified.
 
 The shadow resets to the default table with ``cfg_rst_n``. The table in use
 and the tiles' copies reset to the default with ``rst_n``.
@@ -241,13 +241,13 @@ Outcomes where requests meet
    * - case
      - outcome
    * - commit while a commit is pending
-     - cannot meet: a commit holds the port until it lands, so the second
-       commit waits for the first handshake to end
+     - cannot meet, because a commit holds the port until it lands and the
+       second commit waits for the first handshake to end
    * - level-table write during a commit
-     - cannot meet for the same reason; the write follows the commit and goes
-       to the shadow, which the landed commit no longer reads
+     - cannot meet, for the same reason. The write follows the commit and
+       goes to the shadow, which the landed commit no longer reads
    * - commit, level write or window start while the update is sent
-     - cannot meet: the update runs inside the commit write, whose
+     - cannot meet, because the update runs inside the commit write, whose
        ``reg_ack`` waits for its last entry
    * - commit and window start in one write
      - both are carried out in the same clk cycle and acknowledged together
@@ -273,7 +273,7 @@ Outcomes where requests meet
        write waits until the clk domain leaves reset
    * - commit request pending at ``rst_n``
      - if ``rst_n`` falls before the commit's ``reg_ack`` rises, the commit
-       lands after the reset and ``DEFAULT_TABLE`` is then clear; if it falls
+       lands after the reset and ``DEFAULT_TABLE`` is then clear. If it falls
        after, the default table is in use and ``DEFAULT_TABLE`` is set.
        A reset in the middle of the update returns every tile's copy to the
        default, and the whole update is sent again after the reset. When a
@@ -290,18 +290,18 @@ Outcomes where requests meet
        ``WINDOW_DONE``, so its bins stay unreadable until the next start.
        A commit whose update has started is sent to every tile in full
    * - both resets together
-     - both domains start from reset; the default table is in use
+     - both domains start from reset, with the default table in use
    * - access in the first cycle after a reset
-     - a word sampled at the 5th ``clk`` edge after ``rst_n`` rises is taken;
-       a request sampled at the 3rd ``cfg_clk`` edge after ``cfg_rst_n``
-       rises is taken
+     - a word sampled at the 5th ``clk`` edge after ``rst_n`` rises is taken,
+       and so is a request sampled at the 3rd ``cfg_clk`` edge after
+       ``cfg_rst_n`` rises
    * - access during a reset
      - ``in_valid`` is ignored and ``out_valid`` is 0 while the clk domain is
-       in reset; ``reg_ack`` stays 0 and requests wait while the cfg_clk
+       in reset. ``reg_ack`` stays 0 and requests wait while the cfg_clk
        domain is in reset
 
-Minimum reset lengths are 12 ns for each reset; the specification derives
-them.
+Each reset must be held low for at least 12 ns, a minimum that the
+specification derives.
 
 Tile ports
 ----------
@@ -335,19 +335,19 @@ Tile ports
      - in
      - 1
      - north
-     - update bus: load entry ``level_index`` of the tile's level copy with
-       ``level_value``; the bus is registered once inside, and the copy
+     - update bus, loads entry ``level_index`` of the tile's level copy with
+       ``level_value``. The bus is registered once inside, and the copy
        loads one cycle later
    * - ``level_index``
      - in
      - 4
      - north
-     - update bus: entry 4 *s* + *p*
+     - update bus, entry 4 *s* + *p*
    * - ``level_value``
      - in
      - 6
      - north
-     - update bus: the entry's level, two's complement
+     - update bus, the entry's level in two's complement
    * - ``smp_in_valid``, ``smp_in_tag``, ``smp_in_data``
      - in
      - 1, 4, 192
@@ -362,7 +362,7 @@ Tile ports
      - in
      - 1, 384
      - west
-     - LLR chain from the west neighbour; tied to 0 at tile 0
+     - LLR chain from the west neighbour, tied to 0 at tile 0
    * - ``llr_out_valid``, ``llr_out_data``
      - out
      - 1, 384
@@ -384,5 +384,5 @@ Tile ports
      - east
      - chain outputs behind lock-up latches
 
-Each east pin sits at exactly the y of its west twin on M4. ``smp_out_data``
+Each east pin sits at the same y as its west twin on M4. ``smp_out_data``
 is not zeroed, and is valid only with ``smp_out_valid``.

@@ -14,8 +14,8 @@ Each tile therefore has 16 cycles per word, and its two engines each decode
 one 16-symbol half of it. The decoded LLR word travels on east in a second
 registered chain, so every word sees the same latency whichever tile owns it.
 
-Port and register tables are in the interface document (doc/interface.rst).
-This document gives the function, the cycle schedule and the physical plan.
+The port and register tables are in the interface document
+(doc/interface.rst).
 
 Implementation targets
 ----------------------
@@ -111,9 +111,9 @@ symbol per step). With alpha indexed by the state before symbol *j*:
 
 Metrics are kept modulo 256. Every state is reached from every state in one
 step, so the live metrics of one step span at most 63 and the four
-candidates of a compare span at most 126. A candidate is therefore smaller
-than another exactly when the sign bit of their 8-bit difference is set, and
-the result is the true minimum modulo 256.
+candidates of a compare span at most 126. One candidate is therefore smaller
+than another if and only if the sign bit of their 8-bit difference is set,
+and the result is the true minimum modulo 256.
 
 The four-way compare-select is parallel: six pairwise compares and a one-hot
 select in which the lowest index wins a tie. Only the minimum value leaves the
@@ -122,10 +122,11 @@ multi-hot, and an assertion in the RTL checks that. Each compare is the sign
 of the difference of two candidates, which synthesis folds into one add tree
 with the candidate adds. Taking the branch-metric differences a cycle early
 was tried and gave no faster loop, for 672 more flops per engine (run record
-runs/acs_loop.rst), so the RTL compares the candidates directly. The lesson on priority
-chains versus parallel selects (Logic Synthesis, Synthesis Foundations,
-"Priority Chains versus Parallel Selects") explains why the one-hot AND-OR
-form is only equal to the priority chain while the select stays one-hot.
+runs/acs_loop.rst), so the RTL compares the candidates directly. The lesson
+on priority chains versus parallel selects (Logic Synthesis, Synthesis
+Foundations, "Priority Chains versus Parallel Selects") explains why the
+one-hot AND-OR form is only equal to the priority chain while the select
+stays one-hot.
 
 A warm-up starts from equal metrics (all zero). Where a neighbour word is
 missing, the recursion starts from equal metrics at the sub-block edge.
@@ -199,7 +200,8 @@ The receiver discards the LLRs of those two guard words. The first guard word
 gives the first useful word its previous tail, and the last guard word gives
 the last useful word its next head. Eight useful words in ten sent need
 33.2 GBd, within the 33.6 GBd of one instance. A segment may follow the
-previous one after any gap; the guard words absorb the wrong neighbours.
+previous one after any gap, because the guard words absorb the wrong
+neighbours.
 
 Tile schedule
 -------------
@@ -248,7 +250,7 @@ edge 0, when the west port register samples ``in_data``.
    * - edge 66
      - east port register presents the LLRs
 
-The latency is exactly 66 cycles for every word, against the limit of 72.
+The latency is 66 cycles for every word, against the limit of 72.
 The sum is 1 (west port) + *k* (sample chain) + 1 (capture) + 1 (branch
 metric) + 12 + 15 + 16 + 3 (LLR) + 1 (insert) + (15 - *k*) (LLR chain) + 1
 (east port). The 6 spare cycles stay in reserve for timing.
@@ -257,7 +259,7 @@ Units per engine
 ~~~~~~~~~~~~~~~~
 
 Each engine has four recursion units (forward warm-up, forward, backward
-warm-up, backward), each with its own branch-metric stage, plus the
+warm-up, backward), each with a branch-metric stage, plus the
 forward-metric store and the LLR unit. At the minimum spacing of 16 cycles
 every unit finishes one word before it starts the next:
 
@@ -312,8 +314,8 @@ The LLRs come out in reverse order, symbol 15 - *m* of each engine in cycle
 384-bit reorder buffer, so no second buffer is needed: the insertion at edge
 *c* + 48 samples the buffer at the same edge as the next word's first write.
 
-Engines = 1
-~~~~~~~~~~~
+One engine per tile
+~~~~~~~~~~~~~~~~~~~
 
 ``ENGINES`` in the tile package may be 1 for the first cell count only. One
 engine then decodes half 0 from the capture and half 1 from 16 cycles later,
@@ -342,7 +344,7 @@ Level table
   the commit write, a four-phase crossing into ``clk`` and the table in use.
   The table in use has a reset to the default, and a status flag records
   that the default is in use. Every commit that lands clears the flag. After
-  each commit the top sends the table to the tiles' own copies over an 11-bit
+  each commit the top sends the table to the tiles' copies over an 11-bit
   update bus, one entry per cycle (see Level-table update).
 
 Histogram
@@ -365,24 +367,24 @@ holds the command and the table transfer copy stable while its request is
 high. The ``clk`` side synchronizes the request in two stages, carries out the
 command on the request's rising edge and raises its acknowledge, which is
 synchronized back in two stages. For a commit the acknowledge also waits until
-the level-table update has reached every tile. The register port acknowledges the control
-write only once that acknowledge has returned, and the request then falls.
+the level-table update has reached every tile. The register port
+acknowledges the control write only once that acknowledge has returned, and
+the request then falls.
 While ``clk`` is in reset its acknowledge stays low, so a control write waits
 and is carried out after the reset ends.
 
 A clk reset can also undo a command that the ``clk`` side has already carried
 out while its acknowledge is still on the way back. The ``cfg_clk`` side
-therefore watches its own synchronized copy of ``rst_n`` (status bit
-``CLK_RESET``). An acknowledge that arrives while that copy shows a reset is
-ignored, and the held command is sent again once the reset ends. The same
-happens when the reset shows up within two ``cfg_clk`` cycles after the
-command completed. The boundary seen at the port is the rising edge of
-``reg_ack``: a clk reset that starts before it is followed by the command, and
-one that starts after it leaves the default table in use. Other accesses wait
-while a command is sent again.
+therefore watches a synchronized copy of ``rst_n`` (status bit ``CLK_RESET``).
+An acknowledge that arrives while that copy shows a reset is ignored, and the
+held command is sent again once the reset ends. The same happens when the reset
+shows up within two ``cfg_clk`` cycles after the command completed. At the port
+the boundary is the rising edge of ``reg_ack``. A clk reset that starts before
+it is followed by the command, and one that starts after it leaves the default
+table in use. Other accesses wait while a command is sent again.
 
 The window's done flag crosses back through a two-stage synchronizer. The
-bin-read qualifier lives in ``cfg_clk``: the start write clears it and the
+bin-read qualifier lives in ``cfg_clk``. The start write clears it, and the
 arriving done of that window sets it. A bin read returns zero while it is
 clear, and the bins are stable while it is set.
 
@@ -395,8 +397,8 @@ table. After a commit it sends one entry per cycle over an update bus of 11
 wires (``level_write``, ``level_index[3:0]``, ``level_value[5:0]``) that runs
 along the north strip to every tile. Each tile registers the bus at its pins
 and in the next cycle loads the addressed entry of its copy. Each entry of 6
-flops sits behind its own clock gate, which opens only for that load or for a
-reset, so each entry is clocked once per commit. A reset wins over a load,
+flops sits behind a separate clock gate, which opens only for that load or for
+a reset, so each entry is clocked once per commit. A reset wins over a load,
 and the tile's ``rst`` also clears the bus valid in its input register.
 
 Counting from the ``clk`` cycle *c* in which the commit is carried out:
@@ -421,24 +423,23 @@ Counting from the ``clk`` cycle *c* in which the commit is carried out:
      - every copy holds the new table, and the crossing raises its
        acknowledge
 
-All tiles load an entry in the same cycle, so every tile always holds the same
-table. From *c* + 4 to *c* + 18 that table is mixed: in cycle *c* + 4 + *k*
+All tiles load an entry in the same cycle, so the tiles always hold the same
+table. From *c* + 4 to *c* + 18 that table is mixed, and in cycle *c* + 4 + *k*
 entries 0 to *k* are new and the rest old. The ``clk`` side raises its
 acknowledge while its synchronized request is high, once the command has been
 carried out and while the update counter and the bus register are idle. The
 acknowledge of a commit therefore leaves the ``clk`` domain in cycle *c* + 19,
 together with the last entry. The ``DEFAULT_TABLE`` flag clears in cycle
-*c* + 18, once the last entry is on the bus. It then needs at least
-one ``cfg_clk`` period (about four ``clk`` cycles) to reach the register
-port, so ``reg_ack`` of a commit write rises only after every tile holds the
-new table. A commit write takes about 19 ``clk`` cycles (five ``cfg_clk``
-cycles) longer than a window start.
+*c* + 18, once the last entry is on the bus. It then needs at least one
+``cfg_clk`` period (about four ``clk`` cycles) to reach the register port, so
+``reg_ack`` of a commit write rises only after every tile holds the new table.
+A commit write takes about 19 ``clk`` cycles (five ``cfg_clk`` cycles) longer
+than a window start.
 
-At the ports the rule stays as simple as before. A word whose LLRs leave the
-east port before the commit's ``reg_req`` rises used the old table, and a word
-sampled at the west port after its ``reg_ack`` rises uses the new one. The
-words in between, those in flight while the handshake and the update run,
-are unspecified.
+At the ports the rule is simple. A word whose LLRs leave the east port before
+the commit's ``reg_req`` rises used the old table, and a word sampled at the
+west port after its ``reg_ack`` rises uses the new one. The words in between,
+those in flight while the handshake and the update run, are unspecified.
 
 The update runs only inside a commit write, and that write holds the register
 port until ``reg_ack``. A second commit, a level write or a window start can
@@ -453,7 +454,7 @@ Only a ``cfg_clk`` reset can end a commit write before its update ends. It
 drops the request, so the acknowledge stays low and no late acknowledge can
 complete a later write. A request that reaches the ``clk`` side while entries
 of the old update are still being sent is carried out at once. A commit
-restarts the update at entry 0 with its own table, a window start starts its
+restarts the update at entry 0 with its table, a window start starts its
 window, and either acknowledge waits until the update is idle.
 
 A ``clk`` reset in mid-update resets every tile's copy to the default table
@@ -473,7 +474,7 @@ in full even though its acknowledge is never taken.
 The update does not lengthen any reset. The copies take the default on the
 first reset cycle, and the two registers of the bus are cleared within two
 cycles, well inside the 12 ``clk`` cycles of the shortest ``rst_n``. The
-``cfg_clk`` reset's own bound still holds, since the ``clk`` side's
+``cfg_clk`` reset's bound still holds, since the ``clk`` side's
 acknowledge is either already high and falls within three cycles of the
 request, or low and stays low. Unless a commit is carried out again after the
 reset, the first word, sampled at the 5th ``clk`` edge, sees the default table
@@ -494,10 +495,10 @@ Resets
 Every flop has a synchronous reset or none, because no scan flop of the kit
 has an asynchronous one. Data registers have no reset, while valids,
 counters and state machines do. Each of ``rst_n`` and ``cfg_rst_n`` is
-synchronized by two flops in its own domain. The synchronized clk reset is
+synchronized by two flops in its domain. The synchronized clk reset is
 registered once in the top, drives every tile's ``rst`` pin, and is
 registered once more inside each tile, so the clk domain leaves reset on one
-edge. The top's own clk logic uses a copy of the same depth. The cfg_clk side
+edge. The top's clk logic uses a copy of the same depth. The cfg_clk side
 also synchronizes ``rst_n`` itself in two stages, which it shows in the status
 register and uses in the command crossing.
 
@@ -516,39 +517,38 @@ register and uses in the command crossing.
      - the 3rd rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises samples
        ``reg_req``
 
-The clk reset needs two clk edges for its own synchronizer, but the cfg_clk
+The clk reset needs two clk edges for its synchronizer, but the cfg_clk
 side must also see it, which takes two cfg_clk edges plus one for the
 arrival phase, so 3 cfg_clk periods. The cfg_clk reset must hold the request
 low until the clk side has dropped its acknowledge (at most three clk
-cycles) and its own acknowledge synchronizer has cleared; 3 cfg_clk periods
-cover both.
+cycles) and its acknowledge synchronizer has cleared. Three cfg_clk
+periods cover both.
 
 After ``rst_n`` falls, ``out_valid`` follows the stream up to the 4th rising
 edge and is 0 from the 5th. Words in flight are lost, the tag counter
-restarts at 0, and the first word after the reset has no previous tail. The tiles' level
-copies and the table in use return to the default table.
-A reset of one domain alone leaves the other running, and every handshake
-between them returns to idle.
+restarts at 0, and the first word after the reset has no previous tail. The
+tiles' level copies and the table in use return to the default table. A
+reset of one domain alone leaves the other running, and the handshakes
+between them return to idle.
 
 Clocks, clock gating and scan
 -----------------------------
 
-``clk`` runs at 0.952 ns and ``cfg_clk`` at 4.0 ns, asynchronous to each other.
-In scan shift both run at 5.0 ns with ``scan_en`` held at 1.
+``clk`` and ``cfg_clk`` are asynchronous to each other, and in scan shift
+``scan_en`` is held at 1.
 
 Every register bank with an enable sits behind a clock gate: chain registers
 on valid, store addresses, sample slots, reorder positions, idle recursion
-units and the histogram. We aim for 90% of flops or more behind gates. The
-clock gate, synchronizer and lock-up latch are wrapper modules
-(``sod_clock_gate``, ``sod_sync``, ``sod_lockup``). ``scan_en`` is the test
-enable of every clock gate.
+units and the histogram. The clock gate, synchronizer and lock-up latch are
+wrapper modules (``sod_clock_gate``, ``sod_sync``, ``sod_lockup``).
+``scan_en`` is the test enable of every clock gate.
 
 All flops are scan flops. Sixteen chains run west to east through all tiles,
 each entering a tile at ``scan_in[i]`` and leaving at ``scan_out[i]`` through a
 lock-up latch, with a matching pin pair on the two edges. The top has one
 chain for its ``clk`` flops (16) and one for its ``cfg_clk`` flops (17). At
-about 5,000 flops a tile each chain holds about 5,000 flops, half the limit of
-10,000. Stitching follows placement, one clock gate's flops at a time, since a
+about 5,000 flops a tile each chain holds about 5,000 flops, half the limit.
+Stitching follows placement, one clock gate's flops at a time, since a
 hop between two gates' branches of the tree needs a hold cell.
 
 Physical plan
@@ -557,7 +557,7 @@ Physical plan
 Floorplan
 ~~~~~~~~~
 
-The plan estimated about 19,000 cells and 5,000 flops per tile and 24,000
+The first estimate was about 19,000 cells and 5,000 flops per tile and 24,000
 cells in the top. The first synthesis gave 20,600 cells and 4,890 flops per
 tile and 17,000 cells in the top, 346,000 in all (runs/synth_counts.rst), and
 those are the planned sizes from here on. The table below gives the first cut
@@ -591,13 +591,14 @@ and the final layout, whose outlines are fixed with the RTL.
      - output port registers in line with tile 15's LLR pins, the whole
        histogram and the register port's bin read mux
 
-The die is 542.16 x 194.40 um (2.79:1). Pins follow the data.
-Sample and LLR pins for symbols 0-15 lie along engine 0's half of the edge and
-symbols 16-31 along engine 1's. Tile pins on the west and east edges use M4,
-each east pin at exactly the y of its west twin, and north pins use M5.
-On the top's north edge ``clk``, ``rst_n`` and ``scan_en`` sit at the middle,
-and the register port's pins (``reg_*``, ``cfg_clk``, ``cfg_rst_n``) at the
-east end, over the logic they serve.
+The die is 542.16 x 194.40 um (2.79:1).
+
+Pins follow the data. Sample and LLR pins for symbols 0-15 lie along engine
+0's half of the edge and symbols 16-31 along engine 1's. Tile pins on the
+west and east edges use M4, with each east pin at the same y as its west
+twin, and north pins use M5. On the top's north edge ``clk``, ``rst_n`` and
+``scan_en`` sit at the middle, and the register port's pins (``reg_*``,
+``cfg_clk``, ``cfg_rst_n``) at the east end, over the logic they serve.
 Channels and columns carry no tile-to-tile logic, and the channels are
 placement blockages. All tiles are placed R0.
 
@@ -640,9 +641,8 @@ Clock trunk
 
 ``clk`` enters at the centre of the north edge. The top's tree is a balanced
 binary trunk along the north strip with one tap on each tile's ``clk`` pin,
-balanced against the tile's own insertion delay from its timing views, plus
-taps for the top's own registers. The skew limits are 60 ps inside a tile and
-120 ps across the array.
+balanced against the tile's insertion delay from its timing views, plus
+taps for the top's own registers.
 
 Power grid
 ~~~~~~~~~~
@@ -650,8 +650,8 @@ Power grid
 Tiles use M1 to M6: M1 rails, M5 and M6 straps, and supply pins on M6. The
 top adds M7 straps over everything and an M8/M9 mesh. Sign-off feeds the M9
 mesh from a bump model, an assumption stated for chip integration in the
-integration notes. The 3% static drop is split as 1% for the tile and 2% for
-the top, since the drops of the two levels add.
+integration notes. The static drop limit is split between the tile and the
+top, because the drops of the two levels add.
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -679,28 +679,28 @@ Hold works the same way in the other direction. A chain output may change no
 sooner than 20 ps after the tile's mean clock arrival, which the chain
 register's clock-to-Q alone covers. Skew and derate can move that 30 ps
 earlier at the neighbour, so each tile must meet hold for chain data that
-change 10 ps before its own mean clock arrival. With the 8 ps uncertainty and
+change 10 ps before its mean clock arrival. With the 8 ps uncertainty and
 the flop's hold time this is the 41 ps of the chain hold budget, met by the
 clock-to-Q of the west tile and one delay cell.
 
-``rst`` and the update bus come from registers in the north strip. Their
-input delay of 620 ps leaves the tile 310 ps from a north pin to its first
-register, which sits at the north edge. The top keeps 485 ps for clock-to-Q,
-the buffered north wires and their fan-out to all 16 tiles, once the 120 ps of
-skew across the array and 15 ps of derate on the unshared trunk are taken
-off (``952 - 22 = 310 + 120 + 15 + 485``). Their minimum delay is 0, so the top must
-not deliver them before the tile's mean clock arrival, which its repeaters
-and, where needed, hold buffers ensure. ``tile_id`` is tied at the top and
-never switches. It takes the north budget so that the tag compare stays timed
-without an exception.
+``rst`` and the update bus come from registers in the north strip. Their input
+delay of 620 ps leaves the tile 310 ps from a north pin to its first register,
+which sits at the north edge. The top keeps 485 ps for clock-to-Q, the
+buffered north wires and their fan-out to all 16 tiles, once the 120 ps of
+skew across the array and 15 ps of derate on the unshared trunk are taken off
+(``952 - 22 = 310 + 120 + 15 + 485``). Their minimum delay is 0, so the top
+must not deliver them before the tile's mean clock arrival, which its
+repeaters and, where needed, hold buffers ensure. ``tile_id`` is tied at the
+top and never switches. It takes the north budget so that the tag compare
+stays timed without an exception.
 
 The chains shift at 5.0 ns. A tile's scan outputs leave through lock-up
 latches that open on the falling edge, so the hop to the next tile is half a
 period long. The output delay of 1.5 ns gives the east tile 1.0 ns after the
 falling edge to reach its pin, and the input delay of 3.51 ns (the falling edge
 plus 1.01 ns) gives the west tile 1.49 ns to its first scan flop. The two add
-up to the 5010 ps of a hop in shift mode, given below. The latch holds
-the data through the next rising edge, so hold at the neighbour has half a
+up to the 5010 ps of a hop in shift mode, given below. The latch holds the
+data through the next rising edge, so hold at the neighbour has half a
 period of margin. Tile 0 takes ``scan_in`` straight from the top port, so the
 minimum input delay is 0. In functional mode the chains carry no data, but
 the hop from the falling edge to the next rising edge is still timed. An
@@ -757,7 +757,7 @@ RTL freeze
 The RTL was frozen at commit 354335b, with the tile at 30.348 x 188.460 um
 and the die at 542.16 x 196.56 um, in which the top's own regions filled to
 55% against 66%. That miss of the floorplan check is the reason for the one
-change since, the level-table update bus (commit d1e61fa), which had its own
-review (doc/design_review.rst, rows 12 to 18). The tile keeps its frozen
+change since, the level-table update bus (commit d1e61fa), which was reviewed
+separately (doc/design_review.rst, rows 12 to 18). The tile keeps its frozen
 outline, and the die is now 542.16 x 194.40 um. A later change to the RTL
 needs a reason from a report, a review or a failing test.

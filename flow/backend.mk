@@ -1,7 +1,4 @@
 # Clock tree, routing and finish of sod_tile and sod_array
-#
-# The stages follow placement from flow/flow.mk and use its variables and its
-# stamp by content. Their runs take a thread count of their own.
 
 PNR_BACKEND_THREADS := 6
 PNR_BACKEND_RUN = $(PNR) -threads $(PNR_BACKEND_THREADS) -no_init -no_splash -exit
@@ -45,9 +42,10 @@ $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_final.inp
 	  $(PNR_BACKEND_RUN) -log $(2)/7_final.log $(FLOW_DIR)/$(1)/finish.tcl
 	@for file in $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef; do test -s $$$$file || { echo "no $$$$file"; exit 1; }; done
 
-# Layout of the level with the layouts of its cells merged in
-# The technology file names its LEFs relative to the DEF, so the run gets a
-# copy with full paths, or the GDS loses its vias with only a warning.
+# GDS with the cell layouts merged in
+# The run gets a copy of the technology file with full LEF paths. The original
+# names its LEFs relative to the DEF, and the GDS would lose its vias with only
+# a warning.
 $(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(5)
 	sed 's#<lef-files>.*</lef-files>#$$(foreach lef,$(abspath $(KIT_LEFS) $(filter %.lef,$(5))),<lef-files>$$(lef)</lef-files>)#' $$< > $$@
 	@test $$$$(grep -o '<lef-files>' $$@ | wc -l) -eq $$(words $(KIT_LEFS) $(filter %.lef,$(5))) || { echo "LEF list not set in $$@"; rm -f $$@; exit 1; }
@@ -80,7 +78,7 @@ $(TILE_FINAL_VIEW_FILES) &: $(TILE_FINAL_VIEWS)/views.inputs
 	done
 	@for view in $(TILE_FINAL_VIEW_FILES); do test -s $$view || { echo "no $$view"; exit 1; }; done
 
-# The top's backend times the tiles by their final views, and its GDS takes in the tile's
+# Top backend on the tile's final views and GDS
 ARRAY_BACKEND_ENV := BLOCK_LEFS=$(TILE_FINAL_VIEWS)/sod_tile.lef BLOCK_VIEWS=$(TILE_FINAL_VIEWS)
 
 $(eval $(call backend_stages,sod_array,$(ARRAY_PNR),$(ARRAY_NETLIST),$(ARRAY_PNR)/sod_array.sdc,$(TILE_FINAL_VIEW_FILES),$(ARRAY_BACKEND_ENV),$(TILE_PNR)/final.gds))

@@ -1,8 +1,4 @@
 # Floorplan, grid, scan swap and placement of sod_tile and sod_array
-#
-# Each stage has an input stamp that holds the hashes of its inputs. The stamp
-# is rewritten only when a hash changes, so a stage runs again when the content
-# of an input changes, not its date.
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -28,7 +24,10 @@ STAGE_SCRIPT_4_place := place
 	check-floorplan check-floorplan-self-test FORCE
 FORCE:
 
-# Stamp: hash every input, keep the old file when nothing changed
+# Input stamp
+# The stamp holds the hashes of a stage's inputs and is rewritten only when a
+# hash changes, so that a stage runs again when the content of an input changes
+# rather than its date.
 define write_stamp
 	@mkdir -p $(dir $@)
 	@{ $(PNR) --version; sha256sum $(filter-out FORCE,$^); } > $@.new
@@ -60,7 +59,8 @@ $(2)/reports/4_place_summary.txt: $(2)/5_report.inputs
 	@test -s $$@
 endef
 
-# Run-time constraints: the flow's copy, and one without the driving cells for the views
+# Run-time constraints
+# The views take a copy without the driving cells.
 $(TILE_PNR)/sod_tile.sdc: $(TILE_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -100,7 +100,7 @@ floorplan-array: $(ARRAY_PNR)/3_pdn.odb
 place-array: $(ARRAY_PNR)/reports/4_place_summary.txt
 place: place-tile place-array
 
-# Pictures of the placed levels for the README, drawn by the layout viewer
+# Pictures of the placed levels
 picture: $(TILE_PNR)/tile_small.png $(ARRAY_PNR)/array_small.png
 $(TILE_PNR)/tile_small.png: $(TILE_PNR)/4_place.odb $(FLOW_DIR)/common/picture.tcl
 	env DEF=$(TILE_PNR)/4_place.def IMAGE=$@ WIDTH=240 BLOCK_LEFS= FLOW_HOME=$(FLOW_HOME) \

@@ -38,7 +38,7 @@ for entry in "${runs[@]}"; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
 
-  # Lines starting with "- " are the simulator's own closing notes.
+  # Lines starting with "- " are the simulator's closing notes.
   last=$(grep -v '^- ' "$logs/$name.log" | tail -1)
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' "$logs/$name.log"; then
     failures=$((failures + 1))

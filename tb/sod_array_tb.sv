@@ -835,7 +835,7 @@ module sod_array_tb;
     expect_status(-1, -1, 0, -1, $sformatf("%s right after the start", what));
   endtask
 
-  // stream helpers
+  // stream grouping
   int next_word;
 
   function automatic int group_end(int first, int min_words);
@@ -1818,9 +1818,8 @@ module sod_array_tb;
   // resets are still low. The RTL joins each scan_in to its scan_out through
   // the lock-up latches, and the netlists through the chains, so the check
   // only asks that every scan_out follow its scan_in once the longest chain
-  // has flushed. The clk chains get a toggling pattern, which
-  // also keeps the tiles' rst toggling in the netlists, and the cfg_clk chain
-  // a level.
+  // has flushed. The clk chains get a toggling pattern, which also keeps the
+  // tiles' rst toggling in the netlists, and the cfg_clk chain a level.
   localparam int SCAN_FLUSH_CYCLES = 5200;
 
   task automatic test_scan();

@@ -1,5 +1,4 @@
 # Constraint check of a synthesized netlist at SS, run by laypnr
-# Environment: CHECK_TOP, CHECK_NETLISTS (top last), CHECK_SDC, CHECK_REPORT
 foreach name {CHECK_TOP CHECK_NETLISTS CHECK_SDC CHECK_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "check_sdc: $name is not set"
@@ -19,14 +18,15 @@ foreach vt {LVT SLVT} {
         read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
     }
 }
+# CHECK_NETLISTS gives the top netlist last
 foreach netlist $::env(CHECK_NETLISTS) {
     read_verilog $netlist
 }
 link_design $::env(CHECK_TOP)
 
 # Queries that find nothing
-# Each query of the SDC is wrapped so that a pattern that matches nothing is a failure, also
-# where other patterns of the same list do match.
+# Each query of the SDC is wrapped so that a pattern that matches nothing
+# fails, also where other patterns of the same list do match.
 proc check_patterns {query words} {
     set options {}
     set patterns {}
@@ -65,7 +65,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 # Exceptions as read
-# Bounds and false paths are recorded so that each can be traced to paths after reading.
+# Bounds and false paths are recorded, so that each can be traced to paths
+# after reading.
 set exceptions {}
 foreach command {set_max_delay set_false_path} {
     rename $command ::check_sdc_$command
@@ -93,7 +94,7 @@ foreach exception $exceptions {
             }
         }
     }
-    # A hold false path is traced by its setup side, which its own bound keeps timed.
+    # A hold false path is traced by its setup side, which its bound keeps timed.
     set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 1]
     if {![llength $paths]} {
         set names {}
@@ -117,9 +118,10 @@ if {$setup_text ne ""} {
 }
 
 # Unstitched scan chains
-# A synthesized netlist has no scan flops yet, and its lock-up latches join scan_in straight to
-# scan_out, and across levels read together also each other. These paths do not exist in the
-# layout, so they are left out of the slack figures below, not out of the checks above.
+# These paths are left out of the slack figures below, but not out of the
+# checks above, because they do not exist in the layout. A synthesized netlist
+# has no scan flops yet, and its lock-up latches join scan_in straight to
+# scan_out (and, across levels read together, each other).
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 set lockup_inputs [get_pins -hierarchical -quiet *lockup*.u_latch/D]

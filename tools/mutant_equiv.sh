@@ -1,8 +1,5 @@
 #!/bin/bash
 # Equivalence of a module's RTL with a synthesized copy of its mutant
-# tools/mutant_equiv.sh WORK_DIR TOP MUTANT_TOP CLOCKS SOURCES -- MUTANT_SOURCES
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# WORK_DIR with every input one folder below. It exits 0 only on a proof of equivalence.
 set -uo pipefail
 
 if [ $# -lt 6 ]; then
@@ -17,6 +14,9 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do sources+=("$1"); shift; done
 shift
 mutant_sources=("$@")
 
+# Working folder
+# The checker refuses paths through links and inputs in its working folder, so
+# it runs in the real WORK_DIR with the inputs one folder below.
 mkdir -p "$work/in" || exit 5
 work=$(realpath "$work")
 libs=()
@@ -35,7 +35,7 @@ gatesyn ref --threads 4 --top "$top" $(printf -- '--lib %s ' "${libs[@]}") \
 gatesyn "$(dirname "$0")/mutant_synth.tcl" "$mutant_top" "$work/in" 4 "${mutant_sources[@]}" > "$work/synth.log" 2>&1 \
   || { tail -5 "$work/synth.log"; exit 5; }
 
-# Job: registers one for one, scan held off
+# Job with registers one for one and scan held off
 quoted() { local first=1 item; printf '['; for item in "$@"; do [ $first = 1 ] || printf ', '; printf "'%s'" "$item"; first=0; done; printf ']'; }
 read -r -a clock_list <<< "$clocks"
 {

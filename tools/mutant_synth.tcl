@@ -1,5 +1,4 @@
-# Synthesis of one mutated module for its equivalence attempt
-# gatesyn tools/mutant_synth.tcl TOP OUT_DIR THREADS SOURCES..
+# Synthesis of one mutated module for its equivalence check
 set sources [lassign $argv top out_dir threads]
 if {$top eq "" || $out_dir eq "" || ![string is integer -strict $threads] || ![llength $sources]} {
     error "usage: gatesyn tools/mutant_synth.tcl TOP OUT_DIR THREADS SOURCES.."
@@ -14,7 +13,7 @@ foreach vt {LVT SLVT} {
     }
 }
 
-# Registers pair with the RTL one for one, as in the flow's synthesis
+# Registers kept one for one
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDFH* SDFL*}
 set_design_rules -same_polarity
 set_register_policy keep

@@ -1,4 +1,4 @@
-# Synthesis of one level at SS: gatesyn tools/synth.tcl LEVEL PACKAGE OUT_DIR THREADS
+# Synthesis of one level at SS
 lassign $argv level package out_dir threads
 if {$level ni {sod_tile sod_array} || $package eq "" || $out_dir eq "" || ![string is integer -strict $threads]} {
     error "usage: gatesyn tools/synth.tcl sod_tile|sod_array PACKAGE OUT_DIR THREADS"
@@ -7,7 +7,8 @@ set sources [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/sod_pk
 file mkdir $out_dir
 set_thread_count $threads
 
-# Libraries at SS: LVT first, which sets the units, then SLVT for the late paths
+# SS libraries
+# LVT is read first because it sets the units, and SLVT serves the late paths.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -20,14 +21,14 @@ read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # Cells kept out of the netlist
-# Scan replacement after the floorplan swaps each DFFHQN for its SDFH twin, so flops without a
-# twin (Q outputs, asynchronous set and reset) are barred, and so are the scan flops themselves
-# to keep their mux free for the chains.
+# Flops without a scan twin (Q outputs, asynchronous set and reset) are barred,
+# because the scan swap after the floorplan replaces each DFFHQN with its SDFH
+# twin. The scan flops are barred too, to keep their mux free for the chains.
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDFH* SDFL*}
 
 # Registers as written
-# Constant and equal registers stay so that the netlist pairs with the RTL register by register,
-# and no register holds its complement.
+# Constant and equal registers stay, so that the netlist pairs with the RTL
+# register by register, and no register holds its complement.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -43,8 +44,9 @@ read_rtl {*}$read_options $package {*}$sources
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
 # Unstitched scan chains
-# Until the chains are stitched during placement, the lock-up latches join scan_in straight to
-# scan_out. That path does not exist in the layout, and as a miss it would slow the whole clock.
+# Until the chains are stitched during placement, the lock-up latches join
+# scan_in straight to scan_out. That path does not exist in the layout, and as
+# a miss it would slow the whole clock.
 set unstitched_in [get_ports -quiet scan_in*]
 set unstitched_out [get_ports -quiet scan_out*]
 if {[llength $unstitched_in]} {
@@ -54,7 +56,8 @@ if {[llength $unstitched_out]} {
     set_false_path -to $unstitched_out
 }
 
-# Instantiated clock gates stay, also those that are always open
+# Instantiated clock gates kept
+# This includes the gates that are always open.
 set gates [get_cells -quiet *.u_icg]
 puts "clock gates kept: [llength $gates]"
 if {[llength $gates]} {

@@ -1,4 +1,4 @@
-# Cell counts of both levels: tclsh tools/synth_counts.tcl TILE2 ARRAY2 TILE1 ARRAY1
+# Cell counts of both levels
 if {[llength $argv] != 4} {
     puts stderr "usage: tclsh tools/synth_counts.tcl TILE_DIR ARRAY_DIR TILE_DIR ARRAY_DIR (ENGINES 2, then 1)"
     exit 2
@@ -14,7 +14,7 @@ proc read_summary {dir level} {
     }
     close $channel
 
-    # The slack by which synthesis built, from its closing note
+    # Target slack from the closing note
     set channel [open $dir/synth.log]
     set log [read $channel]
     close $channel

@@ -187,7 +187,7 @@ module mutant_10
   end
 
   // Registers that the mutation leaves alone, compared at power-up and, as
-  // helpers for the induction, in every cycle
+  // invariants for the induction, in every cycle
   logic same_state;
   logic same_words;
 

@@ -3,7 +3,7 @@
 //
 // The original and the mutated crossing run side by side on two free-running
 // clocks. The register port, the reset synchronizers and the level table are
-// the array's own and are driven by the original crossing, which is sound as
+// the array's and are driven by the original crossing, which is sound as
 // long as both crossings agree, and that is what we assert. Between two edges
 // of cfg_clk, rising or falling, clk makes 4 or 5 edges, which covers 0.952 ns
 // against 4.0 ns in any phase. Each reset input is low for at least 25 clk

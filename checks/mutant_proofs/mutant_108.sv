@@ -167,8 +167,9 @@ module mutant_108
     assert (original_out_data == mutant_out_data);
   end
 
-  // Helpers for the induction: engine 0's positions always agree, engine 1's
-  // once written, and a position and value shown with a valid sit in the buffer.
+  // Invariants for the induction. Engine 0's positions always agree, engine
+  // 1's once written, and a position and value shown with a valid sit in the
+  // buffer.
   // OUTPUTS_ONLY leaves them out, so that a bounded run fails on the outputs alone.
 `ifndef OUTPUTS_ONLY
   for (genvar q = 0; q < SYMBOLS; q++) begin : g_helper

@@ -155,7 +155,7 @@ module mutant_3
     end
   end
 
-  // Helpers for the induction. In reset cycle k (k from 0) the mutant's
+  // Invariants for the induction. In reset cycle k (k from 0) the mutant's
   // decode stage is empty from k = 2, its count stage from 3 and its sum stage
   // from 4. The bins part only in such a reset and meet again at the clear
   // after the next start, and done cannot rise in between.

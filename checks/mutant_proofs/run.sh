@@ -23,8 +23,9 @@ done
 mkdir -p "$work/rtl" || fail "cannot create $work/rtl"
 
 # Mutated copies
-# Each copy is renamed to MODULE_mutant. The .sby files read MODULE_mutant.sv for the proof and
-# MODULE_observable.sv for a change at the same place that does reach the outputs.
+# Each copy is renamed to MODULE_mutant. The .sby files read MODULE_mutant.sv
+# for the proof and MODULE_observable.sv for a change at the same place that
+# does reach the outputs.
 copy() {
   local name=$1 module=$2 file=$3 old=$4 new=$5
   python3 "$here/mutate.py" "$root/$file" "$work/rtl/$name.sv" \
@@ -53,8 +54,9 @@ copy sod_reorder_observable sod_reorder rtl/sod_reorder.sv \
   "assign write = llr_valid[OWNER] && " "assign write = (OWNER != 1 && llr_valid[OWNER]) && "
 
 # One SymbiYosys task, at most two at a time
-# Each task runs in a session of its own. The abc engines leave the task's process group, so a
-# task that runs out of time is ended by its session id, and 124 stands for the time-out.
+# Each task runs in a separate session and is ended by its session id when it
+# runs out of time (status 124), because the abc engines leave the task's
+# process group.
 run_task() {
   local number=$1 task=$2
   local dir=$work/mutant_${number}_$task

@@ -16,7 +16,8 @@ fail() {
 }
 
 # Kit cell models for the LVT and SLVT names
-# The kit ships RVT models only. The flavours share their logic, so the build copy renames them.
+# The build copy renames the RVT models, the only ones the kit ships, because
+# the flavours share their logic.
 cell_models() {
   local out=$1
   local sources=("$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$models"/asap7sc7p5t_SEQ_RVT_TT_220101.v)
@@ -30,7 +31,7 @@ cell_models() {
   done > "$out.new" && mv -f "$out.new" "$out" || fail "cannot write $out"
 }
 
-# One level: file list, run, result lines
+# One level
 run_level() {
   local label=$1 top=$2 folder=$3
   shift 3
@@ -52,7 +53,8 @@ run_level() {
   return 0
 }
 
-# Tile of two flops: smp_out_valid has a reset, llr_out_valid has none
+# Tile of two flops for the self-test
+# smp_out_valid has a reset and llr_out_valid has none.
 bad_tile() {
   cat > "$1" <<'VERILOG'
 module sod_tile(clk, rst, tile_id, level_write, level_index, level_value, smp_in_valid, smp_in_tag,

@@ -43,7 +43,7 @@ def_netlist() {
   mv -f "$out.new" "$out"
 }
 
-# One run: trace, build, shift, result lines
+# One run
 # Arguments after the label and folder go to scan_shift.py prepare.
 run_level() {
   local label=$1 folder=$2
@@ -90,7 +90,7 @@ run_level() {
   return 0
 }
 
-# Chains that the simulation of a folder failed, as a sorted list of indices
+# Failed chains of a folder, sorted
 failed_chains() {
   grep -E '^sod_(tile|array) shift +[0-9]+: .*FAIL$' "$1/sim.log" 2>/dev/null \
     | sed -E 's/^sod_[a-z]+ shift +([0-9]+):.*/\1/' | sort -n | tr '\n' ' ' | sed 's/ $//'
@@ -149,7 +149,8 @@ if [ "${1:-}" = "--self-test" ]; then
   exit $?
 fi
 
-# The top's latest netlist: routed when there is one, else written from the placed DEF
+# Latest top netlist
+# The routed netlist where there is one, else one written from the placed DEF.
 mkdir -p "$work" || fail "cannot create $work"
 need "$tile_netlist"
 if [ -n "${ARRAY_NETLIST:-}" ]; then

@@ -5,7 +5,6 @@ set reports $results/reports
 file mkdir $reports
 
 # Slow corner for setup, fast corner for hold
-# A level with blocks reads their LEFs and the final views of each corner.
 proc read_corner_views {} {
   define_corners SS FF
   read_kit_lefs
@@ -20,7 +19,7 @@ proc read_corner_views {} {
   }
 }
 
-# Stage after the clock tree, timed in func at both corners
+# Stage after the clock tree
 proc open_clocked_stage {name} {
   global results
   read_corner_views
@@ -30,12 +29,10 @@ proc open_clocked_stage {name} {
   func_mode
 }
 
-# The HB delay cells, which the flow's dont-use bars with every xp cell, serve hold repair alone
-# Freed for the whole stage, they served setup repair and repair_design as
-# buffers too: 451 of the routed tile's 2,944 HB cells were setup repair's
-# rebuffer cells, 47 to 81 ps each at SS, one on each of 27 of its 60 worst
-# paths, and the top had 516 of them and 169 slew buffers. They are freed
-# for each hold repair and barred again after it.
+# Hold cells
+# The HB delay cells are freed for each hold repair and barred again after it.
+# Left free for the whole stage, they were also taken as buffers by setup
+# repair and repair_design (451 of the routed tile's 2,944 HB cells).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc allow_hold_cells {} {
   unset_dont_use $::hold_cells
@@ -49,7 +46,7 @@ proc repair_hold {args} {
   bar_hold_cells
 }
 
-# Worst and total negative slack of one corner, setup then hold
+# Setup and hold slack of one corner
 proc corner_slack_values {corner} {
   list [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]
@@ -60,7 +57,7 @@ proc corner_timing {corner} {
   format "%s setup_ps %.1f tns_ps %.1f hold_ps %.1f hold_tns_ps %.1f" $corner {*}[corner_slack_values $corner]
 }
 
-# Slacks of both corners for the log
+# Slack log lines
 proc corner_slacks {label} {
   foreach corner {SS FF} {
     puts [format "%s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $label $corner \
@@ -68,7 +65,7 @@ proc corner_slacks {label} {
   }
 }
 
-# Spread of the clock arrivals at a list of pins, late derate included
+# Clock arrival spread, late derate included
 proc arrival_spread {pins} {
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
@@ -82,11 +79,11 @@ proc report_corner_paths {stage} {
 }
 
 # Fences released
-# The tree's buffers and the hold cells join no group, so the legalizer put
-# them along the fence edges, and the fences themselves were too full for hold
-# cells. The cells stay where placement put them, and only the groups go, so
-# the regions remain in the DEF. One pass of routability-driven placement from
-# there clears the crowding at the fence edges.
+# Only the groups are removed, so the cells stay in place and the regions stay
+# in the DEF. Tree buffers and hold cells join no group, and with the groups
+# kept the legalizer put them along the fence edges, while the fences were too
+# full for hold cells. One pass of routability-driven placement clears the
+# crowding.
 proc release_fences {} {
   global place_density
   set block [ord::get_db_block]
@@ -108,10 +105,10 @@ proc build_clock_tree {nets root_buffer max_skew} {
     -sink_clustering_max_diameter 15 -sink_clustering_size 24
 }
 
-# Trees behind the clock gates, built ahead of the main tree
-# A tree built in one pass balances the branches behind clock gates only
-# coarsely. Built first, each gated branch shows the main tree its own
-# insertion delay.
+# Gated branches first
+# The branches behind clock gates are built ahead of the main tree, so that it
+# balances against their insertion delay. A single pass balances them only
+# coarsely.
 proc build_gated_trees {} {
   set gated_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -123,7 +120,6 @@ proc build_gated_trees {} {
 }
 
 # Repair after the tree
-# The margins of each stage are the level's settings.
 proc repair_clocked_timing {} {
   global hold_margin_cts
   set cts_setup_margin 10
@@ -132,13 +128,12 @@ proc repair_clocked_timing {} {
 }
 
 # Port buffers
-# Sign-off wants each input that switches to meet only buffers or inverters,
-# and each output to come from those or a register. A synchronizer's first
-# stage on an input port counts as logic. Hold repair has put delay cells on
-# most inputs by now, and the rest, such as ports on lock-up latches, clock
-# gates or logic, get a buffer here, kept by dont_touch from the buffer removal
-# of later repairs. The clock ports and scan_en, which case analysis holds, are
-# left as they are.
+# Sign-off requires a switching input to drive only buffers or inverters and an
+# output to come from those or a register, and a synchronizer's first stage
+# counts as logic. Ports that hold repair left without a delay cell (on lock-up
+# latches, clock gates or logic) get a buffer with dont_touch, so that later
+# repairs do not remove it. The clock ports and scan_en are held by case
+# analysis and are left alone.
 proc buffer_ports {} {
   set buffered_ports 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -163,7 +158,7 @@ proc buffer_ports {} {
   puts "ports: $buffered_ports buffered"
 }
 
-# Rule and wiring checks of the whole layout, counted from their reports
+# DRC and wiring checks
 proc count_violations {report} {
   file delete $report
   drt::check_drc -output_file $report
@@ -176,7 +171,7 @@ proc wiring_faults {} {
   return [llength [regexp -all -inline -line {^(Open|Tie|DeadEnd|Loop|Ring)\s} $wiring_report]]
 }
 
-# The signal nets that the last checks name lose their wires and get new global routes
+# Reroute of the faulty nets
 proc reroute_faulty_nets {drc_report} {
   global wiring_report
   set names [lmap {match name} [regexp -all -inline {net:(\S+)} [read [open $drc_report]]] {set name}]
@@ -207,7 +202,6 @@ proc route_level {} {
   global platform_dir results reports began
 
   # Global route
-  # The route fails on overflow, so a congested placement stops here.
   global_route -congestion_report_file $reports/6_congestion.rpt -verbose
   estimate_parasitics -global_routing
   corner_slacks global_route
@@ -215,8 +209,8 @@ proc route_level {} {
   # Repair on global-route wires
   set route_setup_margin 5
   global_route -start_incremental
-  # scan_en switches in shift mode, and the timer leaves the slew of a net under
-  # case analysis unchecked, so its tree is repaired with the case taken off.
+  # The scan_en tree is repaired with its case analysis removed. It switches in
+  # shift mode, and the timer skips slew checks on a net under case analysis.
   unset_case_analysis [get_ports scan_en]
   repair_design
   func_mode
@@ -230,7 +224,7 @@ proc route_level {} {
   report_utilization global_route
   write_db $results/6_global.odb
 
-  # Detailed routing only on a route that nearly meets timing
+  # Detailed routing
   set route_setup_floor -15
   if {[sta::worst_slack -max -corner SS] < $route_setup_floor} {
     error "setup at SS misses by more than [expr {-$route_setup_floor}] ps on global routes"
@@ -238,7 +232,7 @@ proc route_level {} {
   set route_time_limit 2400
   detailed_route -output_drc $reports/6_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-  # A few shorts or opens left in a crowded spot are taken up by one or two more calls
+  # Up to two more calls for leftover shorts and opens
   set drc_report $reports/6_route_drc_check.rpt
   set violations [count_violations $drc_report]
   set faults [wiring_faults]
@@ -251,11 +245,11 @@ proc route_level {} {
   puts "detailed route: $violations violations"
   puts "wiring: $faults faults"
 
-  # The kit has no antenna rules, so this count stays 0 here
+  # Antennas (the kit has no antenna rules)
   set antennas [check_antennas -report_file $reports/6_antenna.rpt]
   puts "antennas: $antennas violations"
 
-  # Timing and limits on extracted wires, with rounds of repair where they miss
+  # Extracted timing and repair
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   extract_parasitics -for_timing
   corner_slacks extracted
@@ -266,8 +260,8 @@ proc route_level {} {
     unset_case_analysis [get_ports scan_en]
     repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 0 -skip_hold
     func_mode
-    # A hold cell that does not route is taken back with its round, so hold
-    # gets two rounds more than setup.
+    # Hold gets two rounds more than setup, because a hold cell that does not
+    # route is taken back with its round.
     allow_hold_cells
     repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $routed_hold_margin \
       -hold_args {-hold_missed_only}
@@ -299,18 +293,16 @@ proc route_level {} {
   }
 }
 
-# Fill, final checks, timing on extracted wires and the outputs
-# The summary takes the arrival spread at the clock pins that the command
-# spread_pins lists.
+# Fill, final checks and outputs
 proc finish_level {spread_pins} {
   global platform_dir results reports began
 
-  # Filler cells in every gap of the rows, of the flavour beside them
+  # Filler cells
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   check_placement -verbose
 
-  # Final checks, the same as after routing
+  # Final checks
   set violations [count_violations $reports/7_final_drc.rpt]
   set faults [check_wiring]
   puts "final: $violations rule violations, $faults wiring faults"
@@ -334,7 +326,6 @@ proc finish_level {spread_pins} {
   report_utilization final
 
   # Outputs for sign-off and the top
-  # The netlist leaves out the cells that have no logic (taps and fillers).
   save_stage 7_final
   write_def $results/final.def
   set physical {}

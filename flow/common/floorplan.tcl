@@ -1,4 +1,4 @@
-# Floorplan and placement helpers for both levels
+# Floorplan and placement procs for both levels
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -130,8 +130,7 @@ proc flops_loading {bterm} {
   return [lsort -unique $flops]
 }
 
-# Region with one box and a group that holds its cells
-# Members must stay inside, and other cells may share the room.
+# Region with one box and a group for its cells
 proc make_region {name box members} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -146,7 +145,8 @@ proc make_region {name box members} {
   return $region
 }
 
-# Unnamed logic joins a growing region when no other region's cell shares a net with it
+# Unnamed logic joins a growing region
+# A cell joins only when no cell of another region shares a net with it.
 proc grow_members {members growing passes} {
   set block [ord::get_db_block]
   set owner [dict create]
@@ -155,7 +155,8 @@ proc grow_members {members growing passes} {
       dict set owner $inst $key
     }
   }
-  # every pass judges against the owners of the pass before, so no region runs ahead by order
+  # Each pass judges by the owners of the pass before, so that no region gains
+  # from the order of the cells.
   for {set pass 0} {$pass < $passes} {incr pass} {
     set joins {}
     foreach inst [$block getInsts] {
@@ -182,9 +183,10 @@ proc grow_members {members growing passes} {
         lappend joins $inst [lindex $keys 0]
       }
     }
-    # a cell whose neighbour joins another region in the same pass is shared
-    # logic (such as terms of the level table that both engines read): it and
-    # that neighbour stay out, so that no net spans two fences
+    # Shared logic stays out
+    # A cell whose neighbour joins another region in the same pass is shared
+    # (such as terms of the level table that both engines read). Both stay out,
+    # so that no net spans two fences.
     set joining [dict create {*}$joins]
     set shared [dict create]
     dict for {inst key} $joining {
@@ -228,9 +230,9 @@ proc insert_taps {distance} {
   tapcell -distance $distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 }
 
-# Repair cells that landed inside a fence join its group
-# The placer keeps every other cell out of a region, so without this the
-# legalizer would carry them out of the fence, away from their nets.
+# Repair cells inside a fence join its group
+# The placer keeps other cells out of a region, and the legalizer would carry
+# them out of the fence, away from their nets.
 proc adopt_fenced_cells {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -263,11 +265,11 @@ proc adopt_fenced_cells {} {
   puts "fences: $adopted repair cells joined the group they stand in"
 }
 
-# Placement with timing and repair, the scan chains stitched on the way
+# Placement, stitching and repair
 proc place_level {} {
   global place_density scan_column setup_margin
 
-  # Chains by the locations of a first placement without timing
+  # Chains from a placement without timing
   global_placement -density $place_density
   stitch_scan_chains $scan_column
 
@@ -276,7 +278,7 @@ proc place_level {} {
 
   estimate_parasitics -placement
 
-  # scan_en is held by case analysis in func, and its net still needs a buffer tree
+  # scan_en still needs a buffer tree, although case analysis holds it in func
   repair_design -case_ports
   report_utilization repair_design
 

@@ -9,7 +9,8 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(DEF)
 
-# The tiles' obstructions fill every layer, so layers are hidden and cells show by their outlines
+# Layers are hidden and cells show by their outlines, because the tiles'
+# obstructions fill every layer.
 set options [list {Nets/Power false} {Nets/Ground false} {Misc/Regions true}]
 foreach layer [lsearch -all -inline -regexp [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}] {^(M|V)[0-9]$}] {
   lappend options [list Layers/$layer false]

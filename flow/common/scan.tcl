@@ -15,7 +15,7 @@ proc is_scan_master {master} {
   return [regexp {^SDF[HL]x\d+_} [$master getName]]
 }
 
-# Cell area as it will stand after the swap, in um2
+# Cell area after the swap, in um2
 proc scan_area {insts} {
   set db [ord::get_db]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -38,10 +38,10 @@ proc scan_cell_area {block} {
   return [scan_area [$block getInsts]]
 }
 
-# Swap every flop for its scan twin
-# The instance keeps its name and nets. SE goes to the scan enable and SI to a
-# tie cell shared by a bank of flops in name order, which stitching replaces.
-# The tie nets are dont_touch, or repair would give every SI a tie cell of its own.
+# Scan swap
+# Each instance keeps its name and nets. SI is tied by one tie cell per bank of
+# flops in name order until stitching replaces it. The tie nets are
+# dont_touch, because repair would otherwise give each SI a separate tie cell.
 proc swap_scan_flops {enable_port tie_master bank_size} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -143,7 +143,7 @@ proc output_iterm {inst} {
   return {}
 }
 
-# Clock port behind a register's clock pin, through clock gates, buffers and inverters
+# Clock port behind a register
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -177,7 +177,8 @@ proc clock_root {inst} {
   return {}
 }
 
-# Boustrophedon order over columns of the given width in um, up the even columns and down the odd
+# Serpentine order over columns
+# Columns are the given width in um, up the even ones and down the odd.
 proc serpentine {insts column} {
   set column [expr {$column * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -189,7 +190,7 @@ proc serpentine {insts column} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Clock gate nearest a register's clock pin, through buffers and inverters, or {} where none gates it
+# Clock gate of a register, or {}
 proc clock_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -219,15 +220,13 @@ proc clock_gate {inst} {
   return {}
 }
 
-# Boustrophedon order of each clock gate's flops in turn
-# A hop between flops of two gates is timed over two branches of the tree that
-# part above the gates, where the early and late derates take more than the
-# common part gives back, and a hop of a few um then needs a hold cell. In
-# order of place alone, 367 of the 382 scan hops with a hold cell in the top's
-# full east column (five gates, mixed by the placer) and 884 of 968 in the
-# tile joined flops of two gates. Each gate's flops are ordered on their own,
-# and from where the chain stands the next gate is the one with an end
-# nearest, entered at that end.
+# Serpentine order, one clock gate at a time
+# The chain moves on to the gate with the nearest end and enters it there. A
+# hop between two gates' flops is timed over two tree branches that part above
+# the gates, where the derates take more than the common path gives back, and
+# even a hop of a few um then needs a hold cell. In place order alone, 367 of
+# the 382 scan hops with a hold cell in the top's east column and 884 of 968
+# in the tile joined flops of two gates.
 proc gate_serpentine {insts column x y} {
   set groups [dict create]
   foreach inst $insts {
@@ -265,7 +264,8 @@ proc gate_serpentine {insts column x y} {
   return $order
 }
 
-# Lock-up latch that a scan_in net feeds, also through the buffers of timing-driven placement
+# Lock-up latch behind a scan_in net
+# Timing-driven placement may have buffered the net.
 proc lockup_behind {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set next NULL
@@ -287,7 +287,7 @@ proc lockup_behind {net} {
   return {}
 }
 
-# Takes the flop of the pool nearest a point out of the pool
+# Nearest flop, taken from the pool
 proc nearest_flop {pool_name x y} {
   upvar $pool_name pool
   set best {}
@@ -304,7 +304,8 @@ proc nearest_flop {pool_name x y} {
   return $best
 }
 
-# Where a chain leaves: its scan_out pin behind the latch, or the latch itself
+# Chain exit point
+# The scan_out pin behind the latch, or the latch itself.
 proc chain_exit {latch} {
   set net [[output_iterm $latch] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -324,7 +325,7 @@ proc chain_exit {latch} {
   return [inst_center $latch]
 }
 
-# One chain from the net that fed its lock-up latch through the flops to that latch
+# One chain
 proc stitch_chain {bterm latch flops} {
   set block [ord::get_db_block]
   set chain [string map {[ _ ] {}} [$bterm getName]]
@@ -347,11 +348,12 @@ proc stitch_chain {bterm latch flops} {
   $enter connect $net
 }
 
-# Chains from every scan_in port that feeds a lock-up latch, split among the flops of the latch's clock
-# Each chain starts at the free flop nearest its scan_in pin and ends at the one nearest its
-# scan_out pin, since the hops at the ends have the tightest budgets. Chains of one clock take
-# bands of equal flop count from the top down between them, each in boustrophedon order over
-# one clock gate's flops after another.
+# Chains of each clock
+# A scan_in port that feeds a lock-up latch starts a chain on the flops of the
+# latch's clock. Each chain starts at the free flop nearest its scan_in pin and
+# ends at the one nearest its scan_out pin, because the end hops have the
+# tightest budgets. The chains of one clock share its flops in bands of equal
+# count from the top down.
 proc stitch_scan_chains {column} {
   set block [ord::get_db_block]
   set chains [dict create]

@@ -9,7 +9,8 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/$::env(LEVEL)/settings.tcl
 
 # Threshold flavours
-# Repairs stay on the flavours that synthesis used, so they are read from the netlist.
+# They are read from the netlist, so that repairs stay on the flavours that
+# synthesis used.
 proc netlist_flavours {netlist} {
   set text [read [open $netlist]]
   set flavours {}
@@ -32,7 +33,7 @@ proc read_kit_lefs {} {
   }
 }
 
-# Kit Liberty of one corner, with options such as -corner for every file
+# Kit Liberty of one corner
 proc read_kit_liberty {corner args} {
   global lib_dir
   set stamps {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
@@ -111,7 +112,7 @@ proc save_stage {name} {
   write_def $results/$name.def
 }
 
-# Die figures for the log and the run record
+# Utilization for the log
 proc report_utilization {label} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,12 +1,12 @@
-# sod_array clock trunk, trees of the top's own registers and post-tree repair
+# sod_array clock trunk, register trees and repair
 set common [file dirname [file dirname [file normalize [info script]]]]/common
 source $common/setup.tcl
 source $common/backend.tcl
 
-# The tiles by their final views
+# Tiles by their final views
+# The placement's DEF is read rather than its database, so that the tiles take
+# the final abstract instead of the one that placement read.
 read_corner_views
-# The placement's DEF, not its database, so the tiles take the final abstract
-# in place of the one that placement read
 read_def $results/4_place.def
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -15,10 +15,10 @@ func_mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Fences released, as in the tile, since new clock and hold cells join no group
-# A pass of routability-driven placement then clears the crowding at the east
-# end of the north strip, where the placed top overflowed on M2 to M6 next to
-# tile 15.
+# Fences released
+# The pass of routability-driven placement also clears the crowding at the
+# east end of the north strip, where the placed top overflowed on M2 to M6
+# next to tile 15.
 release_fences
 
 set_wire_rc -clock -layer M5
@@ -48,7 +48,7 @@ proc add_clock_buffer {master name x y input} {
   return $inst
 }
 
-# Trunk node over a list of {x iterm} tile pins, split in halves down to one tile
+# Trunk node over a list of {x iterm} tile pins
 proc add_trunk_node {pins input name} {
   global trunk_buffer strip_y trunk_nodes
   set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins]))}]
@@ -94,12 +94,12 @@ set trunk_nodes {}
 add_trunk_node $tile_pins $clock_net r
 puts "trunk: [llength $trunk_nodes] buffers for [llength $tile_pins] tiles"
 
-# Taps of the top's own registers
+# Taps of the top's registers
 # Registers west of the middle hang off the root through a west tap and the
-# rest through an east tap. Hung off the trunk halves, the tap wires lay over
-# the wires to the outer tile groups and slowed tiles 0 to 3 by 17 ps. A
-# repeater every 60 um carries each tap's clock from the root to the middle of
-# its registers, where the tap buffer drives the tree built below.
+# rest through an east tap. A repeater every 60 um carries each tap's clock
+# from the root to the middle of its registers, where the tap buffer drives
+# the tree built below. Hung off the trunk halves, the tap wires lay over the
+# wires to the outer tile groups and slowed tiles 0 to 3 by 17 ps.
 set middle [expr {([iterm_x [[lindex $tiles 7] findITerm clk]] + [iterm_x [[lindex $tiles 8] findITerm clk]]) / 2}]
 set groups [dict create]
 foreach iterm $own_pins {
@@ -131,8 +131,8 @@ dict for {side iterms} $groups {
 
 global_connect
 
-# Trees behind the clock gates first, then under the taps and on cfg_clk
-# With the nets named, the trunk stays as built.
+# Gated trees, then the taps and cfg_clk
+# The nets are named, so that the trunk stays as built.
 build_gated_trees
 set tap_nets [lmap {side tap} $taps {[[$tap findITerm Y] getNet] getName}]
 build_clock_tree [concat $tap_nets cfg_clk] BUFx12_ASAP7_75t_L 40
@@ -143,7 +143,8 @@ read_sdc $::env(SDC)
 func_mode
 estimate_parasitics -placement
 
-# Tile insertion delay at SS from the view, midway between its shortest and longest clock path
+# Tile insertion delay at SS
+# It is taken midway between the view's shortest and longest clock path.
 proc tile_insertion {lib_file} {
   set text [read [open $lib_file]]
   set values {}
@@ -167,7 +168,7 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Register clock pins below a net, through the buffers and gates of the tree
+# Register clock pins below a net
 proc clock_sinks {net {depth 0}} {
   if {$depth > 32} {
     error "clock network below [$net getName] is deeper than 32 cells"
@@ -193,10 +194,11 @@ proc clock_sinks {net {depth 0}} {
   return $sinks
 }
 
-# Each tap waits for the tiles: their registers see the clk pin's arrival plus
-# the tile's own insertion delay, so a chain of delay buffers ahead of the tap
-# brings the mean of its registers to the same time. Three rounds absorb the
-# error of the first guess at the delay of one buffer.
+# Tap delay
+# A chain of delay buffers ahead of each tap brings the mean arrival at its
+# registers to that of the tile registers, which see the clk pin's arrival
+# plus the tile's insertion delay. Three rounds absorb the error of the first
+# guess at the delay of one buffer.
 set insertion [tile_insertion $::env(BLOCK_VIEWS)/${tile_master}_SS.lib]
 set tile_clock_pins [lmap entry $tile_pins {sta::db_to_sta_pin [lindex $entry 1]}]
 set last [dict create]

@@ -3,7 +3,7 @@ set common [file dirname [file dirname [file normalize [info script]]]]/common
 source $common/setup.tcl
 source $common/backend.tcl
 
-# The top's own clk registers, without the tiles and cfg_clk
+# clk registers of the top
 proc own_clock_pins {} {
   global tile_master
   set pins {}

@@ -29,8 +29,9 @@ if {[llength $tiles] != $tile_count} {
   error "[llength $tiles] tiles found, $tile_count planned"
 }
 
-# Own cells: west port by the input ports and names, east port and histogram by
-# the output ports and names, the rest in the north strip
+# Top cells by region
+# The west port is found by the input ports and names, the east port and
+# histogram by the output ports and names, and the rest go to the north strip.
 set members {west {} east {} north {}}
 foreach bterm [$block getBTerms] {
   set name [plain_name [$bterm getName]]
@@ -88,7 +89,8 @@ set tile_y [snap_up $core_margin $tile_y_step]
 set east_x0 [expr {$tile_x0 + ($tile_count - 1) * $tile_pitch + $tile_width + $channel}]
 set core_x1 [expr {$east_x0 + $east_width}]
 set core_width [expr {$core_x1 - $core_margin}]
-# The strip takes what the columns leave of the share, since their least widths can exceed their own
+# The strip takes what the columns leave of the share, because their least
+# widths can exceed their own share.
 set column_area [expr {($west_width + $east_width) * $tile_height}]
 set north_height [snap_up [expr {max($north_least, ([share $own_area] - $column_area) / $core_width)}] $row_height]
 set core_y1 [expr {$tile_y + $tile_height + $north_height}]
@@ -112,7 +114,7 @@ foreach inst $tiles {
   incr index
 }
 
-# Channels beside every tile are placement blockages
+# Channel blockages
 set tile_top [expr {$tile_y + $tile_height}]
 for {set index 0} {$index <= $tile_count} {incr index} {
   set x1 [expr {$tile_x0 + $index * $tile_pitch}]
@@ -185,10 +187,10 @@ foreach bterm [$block getBTerms] {
 spread_pins [dict get $leftovers west] $west_layer west $tile_top $core_y1
 spread_pins [dict get $leftovers east] $east_layer east $tile_top $core_y1
 
-# North pins: resets, clk and scan_en at the middle, the register port over its logic
-# The register port, the command crossing and the level table sit at the east end of the
-# strip, next to the bins, so their pins go there too. Pins at the middle would pull about
-# 70 register wires along the strip.
+# North pins
+# rst_n, clk and scan_en sit at the middle. The register port's pins go over
+# its logic at the east end of the strip, next to the bins, because pins at the
+# middle would pull about 70 register wires along the strip.
 set middle_pins [concat [port_bits rst_n] [port_bits clk] [port_bits scan_en]]
 spread_pins $middle_pins $north_layer north [expr {$middle - 1.0}] [expr {$middle + 1.0}]
 set register_pins {}
@@ -208,7 +210,7 @@ if {$unplaced ne {}} {
   error "pins left unplaced: [lrange $unplaced 0 9]"
 }
 
-# A halo of one channel takes the rows out of the channels, so no tap lands there
+# Taps, with a halo of one channel so that none lands in a channel
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $channel -halo_width_y 0
 report_utilization floorplan

@@ -26,7 +26,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: their M6 pins meet the M7 straps
+# Tile M6 pins to the M7 straps
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo 0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 pdngen

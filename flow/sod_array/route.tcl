@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # One free site beside every cell
-# Without it, three to seven shorts stayed at the east end of the north strip,
-# above tiles 14 and 15, after three detailed-route calls, also with room
-# beside the clock buffers alone. The top's own rows are only about half full.
+# The top's rows are only about half full. Without the padding, three to
+# seven shorts stayed at the east end of the north strip above tiles 14 and 15
+# after three detailed-route calls, also with room beside the clock buffers
+# alone.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

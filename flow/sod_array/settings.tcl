@@ -1,4 +1,4 @@
-# sod_array plan
+# sod_array settings
 set top_module sod_array
 
 # Tiles in one row
@@ -8,7 +8,8 @@ set tile_channel 2.0
 set tile_pitch_step 0.432
 set tile_y_step 2.16
 
-# Own regions of the top, sized for its cells at the target
+# Regions of the top
+# They are sized for the top's cells at the target.
 # The strip takes what the columns leave of the target area. Its least height
 # of four rows is set by the update bus, rst and scan_en along it and the
 # tile pins below. The east column is sized for 70%, since the west column at
@@ -52,11 +53,11 @@ set place_density 0.70
 set setup_margin 0
 
 # Hold margins after the tree, at global route and on extracted wires
-# The top's paths read the same hold with the tile views as in flat timing.
-# Hold repair also pads ends that meet hold narrowly, so at global route it
-# bought about 1,450 buffers again for ends that the tree's repair had left
-# near its margin (hold cells 8.2% of the area). There it now repairs misses
-# alone.
+# At global route only missed ends are repaired. Hold repair also pads ends
+# that meet hold narrowly, and there it bought about 1,450 buffers again for
+# ends that the tree's repair had left near its margin (hold cells 8.2% of the
+# area). The top's paths read the same hold with the tile views as in flat
+# timing.
 set hold_margin_cts 5
 set hold_route_options {-hold_margin 5 -hold_missed_only}
 set hold_margin_routed 2

@@ -15,13 +15,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # M3 and M5.
 release_fences
 
-# The platform prices clock wires at the resistance of the lower layers, while the tree runs on M5
+# Clock wires on M5
+# The platform prices clock wires at the resistance of the lower layers.
 set_wire_rc -clock -layer M5
 
-# Tree, the gated branches first
-# Built in one pass, the tree clocked the store words 40 ps late and the LLR
-# chain 50 ps early. Without a skew bound the builder trades skew for slack,
-# and the budgets of the chain pins count from the mean arrival.
+# Clock tree, gated branches first
+# The tree needs a skew bound, because the chain pin budgets count from the
+# mean arrival and the builder otherwise trades skew for slack. Built in one
+# pass without it, the tree clocked the store words 40 ps late and the LLR
+# chain 50 ps early.
 build_gated_trees
 
 # The bound leaves 10 ps of the 60 ps limit to routing
@@ -50,7 +52,7 @@ foreach corner {SS FF} {
   report_clock_latency -corner $corner
 }
 
-# Spread of the register clock arrivals at SS
+# Register clock spread at SS
 set spread [arrival_spread [all_registers -clock_pins]]
 puts [format "clock arrival spread at SS: %.1f ps" $spread]
 puts $summary [format "clock_spread_ps %.1f" $spread]

@@ -4,9 +4,9 @@ source $common/setup.tcl
 source $common/backend.tcl
 
 # Views of one corner
-# Each corner has a session of its own, as a view written with several corners
-# loaded takes the slow clock-to-output. The SDC has no driving cell, which
-# would otherwise count into every arc.
+# Each corner runs in a separate session, because a view written with several
+# corners loaded takes the slow clock-to-output. The SDC has no driving cell,
+# which would otherwise count into every arc.
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   set views $::env(VIEWS)
@@ -23,12 +23,11 @@ if {[info exists ::env(CORNER)]} {
   if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
 
-    # Obstructions inside the outline
-    # The abstract blocks each layer 42 nm past the outline, and on M1 and M2
-    # that met the top's rail and the cells of the strip's first row above the
-    # tile (1,219 shorts in the top's detailed route). The obstructions stop at
-    # the outline, and on M1 and M2 a rail clearance short of the north edge,
-    # where the tile's own M1 and M2 end 0.58 um inside.
+    # Obstructions clipped to the outline
+    # On M1 and M2 they stop a rail clearance short of the north edge, where the
+    # tile's M1 and M2 end 0.58 um inside. The abstract blocks each layer 42 nm
+    # past the outline, which on M1 and M2 met the top's rail and the cells of
+    # the strip's first row (1,219 shorts in the top's detailed route).
     set rail_clearance 0.1
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -65,8 +65,9 @@ foreach engine {0 1} {
 set members [grow_members $members {engine_0 engine_1 chain_west chain_east} $grow_passes]
 
 # Fence sizes
-# The placer closes every region to other cells, so each fence is sized for
-# its own cells at the target and the band between the engines holds the rest.
+# Each fence is sized for its members at the target, and the band between the
+# engines holds the rest, because the placer closes every region to other
+# cells.
 proc fence_share {members name} {
   global growth_share util_target
   return [expr {[scan_area [dict get $members $name]] * (1.0 + $growth_share) / $util_target}]
@@ -89,7 +90,8 @@ set engine_1_y [expr {$core_y0 + [rows_for [fence_share $members engine_1] $engi
 if {$engine_1_y >= $engine_0_y} {
   error "the engine fences overlap"
 }
-# The pin halves meet in the middle of the free band, so every symbol pin lies beside its engine's half
+# Middle of the free band
+# The pin halves meet here, so that each symbol pin lies beside its engine.
 set middle_y [expr {$engine_1_y + round(($engine_0_y - $engine_1_y) / 2.0 / $row_height) * $row_height}]
 set gap_low [expr {$middle_y - $engine_gap / 2.0}]
 set gap_high [expr {$middle_y + $engine_gap / 2.0}]
@@ -125,7 +127,7 @@ foreach half $halves {
       lappend east [string map {llr_in llr_out} $bit]
     }
   }
-  # the list runs from the top of the half down
+  # top of the half first
   spread_pins [lreverse $west] $west_layer west $low $high
   spread_pins [lreverse $east] $east_layer east $low $high
 }

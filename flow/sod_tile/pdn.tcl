@@ -10,7 +10,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 and M6 straps, supply pins on M6
-# M2 doubles the M1 rails, as in the kit's own grid, so the vias up to M5 land on a wider stack.
+# M2 doubles the M1 rails, as in the kit's grid, to give the vias up to M5 a
+# wider stack.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -1,4 +1,4 @@
-# sod_tile plan
+# sod_tile settings
 set top_module sod_tile
 
 # Outline
@@ -45,10 +45,10 @@ set place_density 0.70
 set setup_margin 0
 
 # Hold margins after the tree, at global route and on extracted wires
-# Flat timing of the array reads hold inside a tile a few ps worse than the
-# tile alone, so the tile keeps a margin up to the end. After the tree, ends
-# that meet the margin get no more padding, which each stage would otherwise
-# buy again for the ends left near it.
+# The tile keeps a hold margin to the end, because flat timing of the array
+# reads hold inside a tile a few ps worse than the tile alone. After the tree,
+# ends that meet the margin are not padded again, or each stage would buy
+# padding again for the ends left near it.
 set hold_margin_cts 5
 set hold_route_options {-hold_margin 5 -hold_missed_only}
 set hold_margin_routed 4

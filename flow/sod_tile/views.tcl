@@ -1,7 +1,4 @@
-# sod_tile abstract and timing view of one corner for the top
-# Each corner has a session of its own, as a view written with several corners
-# loaded mixes their arcs. The SDC has no driving cell, which would otherwise
-# count into every arc.
+# sod_tile abstract and timing view of one corner
 set common [file dirname [file dirname [file normalize [info script]]]]/common
 source $common/setup.tcl
 
@@ -17,6 +14,9 @@ func_mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Each corner runs in a separate session, because a view written with several
+# corners loaded mixes their arcs. The SDC has no driving cell, which would
+# otherwise count into every arc.
 write_timing_model -library_name sod_tile_$corner -cell_name $top_module $views/sod_tile_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/sod_tile.lef
