@@ -51,10 +51,11 @@ freeze.
      - Strip of about 10 um and columns of about 2 and 4 um, re-derived from
        the first synthesis.
      - The floorplan check (checks/floorplan_check.py) measures the top's
-       utilization over its own regions in CI. Still open: the top's cells
-       came out at 2,630 um2 instead of 4,300, and the north strip is sized
-       by the level-table broadcast, so the top sits at 48.8% (run
-       array_place_18, listed in signoff/pending).
+       utilization over its own regions in CI. The top's cells came out at
+       2,630 um2 instead of 4,300, and the strip was sized by the level-table
+       broadcast. The update bus of rows 12 to 18 took the strip to 4 rows,
+       and the routed top fills 67.7% of its regions
+       (runs/array_update_1.rst).
    * - 4
      - Chain hop between tiles 7 and 8 at FF: 5% OCV on about 150 ps of
        unshared clock path on each side adds about 15 ps, so all 583 chain

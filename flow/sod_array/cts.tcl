@@ -256,6 +256,8 @@ for {set index 1} {$index < [llength $tile_arrivals]} {incr index} {
   set gap [expr {abs([lindex $tile_arrivals $index] - [lindex $tile_arrivals [expr {$index - 1}]])}]
   set neighbour [expr {max($neighbour, $gap)}]
 }
+# The tile's registers lie within 22 ps of its insertion delay, half the 40 ps between the
+# view's shortest and longest clock path with a small margin.
 set tile_early [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $insertion - 22}]
 set tile_late [expr {[tcl::mathfunc::max {*}$tile_arrivals] + $insertion + 22}]
 set own [lmap pin [concat {*}[lmap {side tap} $taps {clock_sinks [[$tap findITerm Y] getNet]}]] {get_property $pin arrival_max_rise}]

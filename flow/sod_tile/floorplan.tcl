@@ -33,8 +33,8 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
   core_x0 core_y0 core_x1 core_y1
 puts [format "die %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
-# Engines by name, chain registers by the east pins they drive, the update
-# bus and reset by the north pins they load, and the level copy by name
+# Engines by name, chain registers by the edge pins they drive, and the
+# north registers by the north pins they load
 set members {engine_0 {} engine_1 {} chain_west {} chain_east {} north {}}
 foreach inst [$block getInsts] {
   if {[regexp $engine_regex [plain_name [$inst getName]] -> engine] && $engine in {0 1}} {
