@@ -11,7 +11,7 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(SYNTH_THREADS)
 # A constraint that synthesis could not apply is only a warning in its log
 # $(call synth_unapplied,LOG) fails where the log has one
 synth_unapplied = ! grep 'SDC-002' $(1)
-# $(call synth_summary,LOG) prints the cell and area summary
+# $(call synth_summary,LOG) prints the slack note of synthesis
 synth_summary = grep -h 'FLOW-040' $(1)
 
 # Constraint check of a synthesized netlist, in the timer of the router
