@@ -10,7 +10,7 @@ stages, a register port on its own clock, the level table with the bus that
 updates each tile's copy of it, and an LLR-magnitude histogram. It has about
 349,000 cells.
 
-![Placed array: 16 tiles, the four-row north strip and the east port column](doc/images/array_placed.png)
+![Routed array: 16 tiles with engine 0 (blue) above engine 1 (green) and their chain registers (orange) at the west and east edges, the north strip (red) and the port columns (purple)](doc/images/array_routed.png)
 
 ## Targets and results
 
