@@ -24,6 +24,26 @@ proc track_positions {layer axis low high} {
   return $inside
 }
 
+# Pin on a die edge, its shape inside the die
+# place_pin centres the shape on the location, so a pin centred on the edge
+# would stand out of the outline by half its length. It is placed once to
+# learn that length and then moved in by it.
+proc place_edge_pin {pin layer edge location} {
+  place_pin -pin_name $pin -layer $layer -location $location
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
+  lassign $location x y
+  switch $edge {
+    west  { set x [expr {$x + double([$die xMin] - [$box xMin]) / $dbu}] }
+    east  { set x [expr {$x - double([$box xMax] - [$die xMax]) / $dbu}] }
+    north { set y [expr {$y - double([$box yMax] - [$die yMax]) / $dbu}] }
+    south { set y [expr {$y + double([$die yMin] - [$box yMin]) / $dbu}] }
+  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y]
+}
+
 # Spread pins evenly over the tracks of a span
 proc spread_pins {pins layer edge low high} {
   if {$pins eq {}} {
@@ -48,7 +68,7 @@ proc spread_pins {pins layer edge low high} {
       north { set location [list $position [expr {double([$die yMax]) / $dbu}]] }
       south { set location [list $position [expr {double([$die yMin]) / $dbu}]] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location
+    place_edge_pin $pin $layer $edge $location
     incr index
   }
 }

@@ -181,8 +181,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign $twin inst pin edge x
-  place_pin -pin_name [$bterm getName] -layer [expr {$edge eq "west" ? $west_layer : $east_layer}] \
-    -location [list $x [tile_pin_y $inst $pin]]
+  place_edge_pin [$bterm getName] [expr {$edge eq "west" ? $west_layer : $east_layer}] $edge \
+    [list $x [tile_pin_y $inst $pin]]
 }
 spread_pins [dict get $leftovers west] $west_layer west $tile_top $core_y1
 spread_pins [dict get $leftovers east] $east_layer east $tile_top $core_y1
