@@ -212,27 +212,50 @@ signoff-array: finish-array
 
 # Hand-off views
 # The top's GDS holds the tiles. The tile goes with its abstract and a timing view per corner,
-# and each level with its netlist, parasitics and constraints by mode.
+# and each level with its netlist, parasitics and constraints by mode. A copy is given as
+# FOLDER/NAME=SOURCE, for the copy and for the manifest.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(ARRAY_PNR)/final.gds $(ARRAY_PNR)/final.v $(ARRAY_PNR)/final.spef \
-	$(TILE_PNR)/final.gds $(TILE_PNR)/final.v $(TILE_PNR)/final.spef $(TILE_FINAL_VIEW_FILES) \
-	$(foreach level,sod_tile sod_array,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_COPIES := sod_array/sod_array.gds=$(ARRAY_PNR)/final.gds sod_array/sod_array.v=$(ARRAY_PNR)/final.v \
+	sod_array/sod_array.spef=$(ARRAY_PNR)/final.spef \
+	sod_tile/sod_tile.gds=$(TILE_PNR)/final.gds sod_tile/sod_tile.v=$(TILE_PNR)/final.v \
+	sod_tile/sod_tile.spef=$(TILE_PNR)/final.spef \
+	$(foreach view,$(TILE_FINAL_VIEW_FILES),sod_tile/$(notdir $(view))=$(view)) \
+	$(foreach level,sod_tile sod_array,$(foreach mode,func shift,$(level)/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc))
+HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(copy))))
+HANDOFF_REPORTS := $(foreach level,sod_tile sod_array,$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+# The GDS read-back imports klayout, which the EDA Python carries
+HANDOFF_GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sod_array $(HANDOFF)/sod_tile
-	cp $(ARRAY_PNR)/final.gds $(HANDOFF)/sod_array/sod_array.gds
-	cp $(ARRAY_PNR)/final.v $(HANDOFF)/sod_array/sod_array.v
-	cp $(ARRAY_PNR)/final.spef $(HANDOFF)/sod_array/sod_array.spef
-	cp constraints/sod_array.func.sdc constraints/sod_array.shift.sdc $(HANDOFF)/sod_array/
-	cp $(TILE_PNR)/final.gds $(HANDOFF)/sod_tile/sod_tile.gds
-	cp $(TILE_PNR)/final.v $(HANDOFF)/sod_tile/sod_tile.v
-	cp $(TILE_PNR)/final.spef $(HANDOFF)/sod_tile/sod_tile.spef
-	cp $(TILE_FINAL_VIEW_FILES) $(HANDOFF)/sod_tile/
-	cp constraints/sod_tile.func.sdc constraints/sod_tile.shift.sdc $(HANDOFF)/sod_tile/
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(HANDOFF)/MANIFEST
-	@test $$(grep -c '  ./' $(HANDOFF)/MANIFEST) -eq $(words $(HANDOFF_FILES)) || { echo "hand-off incomplete"; exit 1; }
+# A failed check does not stop the hand-off, so that every check leaves its log. The manifest
+# reads each verdict from the last line of its log and fails the target on any miss.
+# $(call handoff_check,NAME,COMMAND)
+handoff_check = $(2) 2>&1 | tee $(HANDOFF_LOGS)/$(1).log || true
+
+.PHONY: handoff handoff-self-test
+handoff-self-test:
+	$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --self-test
+	TIMER="$(PNR_TIMER_RUN)" bash handoff/netlist_load.sh --self-test
+	$(PYTHON) handoff/lef_check.py --self-test
+	$(PYTHON) handoff/liberty_check.py --self-test
+	$(PYTHON) handoff/manifest.py --self-test
+
+handoff: handoff-self-test $(HANDOFF_FILES)
+	@for report in $(HANDOFF_REPORTS); do \
+	  test -s $${report#*=} || { echo "no sign-off report of $${report%%=*} ($${report#*=}): run make signoff first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sod_array $(HANDOFF)/sod_tile $(HANDOFF_LOGS)
+	@for copy in $(HANDOFF_COPIES); do cp $${copy#*=} $(HANDOFF)/$${copy%%=*} || exit 1; done
+	@echo "$(words $(HANDOFF_COPIES)) files copied into $(HANDOFF)"
+	$(call handoff_check,gds_readback,$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --gds $(HANDOFF)/sod_array/sod_array.gds \
+	  --array-def $(ARRAY_PNR)/final.def --tile-def $(TILE_PNR)/final.def)
+	$(call handoff_check,netlist_load,TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(HANDOFF)/sod_tile/sod_tile.v \
+	  ARRAY_NETLIST=$(HANDOFF)/sod_array/sod_array.v bash handoff/netlist_load.sh)
+	$(call handoff_check,lef_check,$(PYTHON) handoff/lef_check.py --lef $(HANDOFF)/sod_tile/sod_tile.lef --def $(TILE_PNR)/final.def)
+	$(call handoff_check,liberty_check,$(PYTHON) handoff/liberty_check.py --views $(HANDOFF)/sod_tile \
+	  --lef $(HANDOFF)/sod_tile/sod_tile.lef)
+	$(PYTHON) handoff/manifest.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS) --signoff-command "$(SIGNOFF)" \
+	  $(addprefix --copy ,$(HANDOFF_COPIES)) $(addprefix --report ,$(HANDOFF_REPORTS)) | tee $(HANDOFF_LOGS)/manifest.log
 
 # Continuous integration
 # The layout groups of the sign-off command fail on an unconstrained endpoint, a constraint
