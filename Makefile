@@ -171,10 +171,12 @@ checks-self-test:
 	python3 checks/hold_buffers.py --self-test
 	python3 checks/clock_gating.py --self-test
 	python3 checks/scan_chains.py --self-test
+	python3 checks/tile_wires.py --self-test
 	python3 checks/placed_timing.py --self-test
 	bash checks/reset_sim/run.sh --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew --self-test
+	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing --self-test
 
 checks: checks-self-test finish-tile finish-array
 	@mkdir -p $(CHECK_LOGS)
@@ -187,10 +189,17 @@ checks: checks-self-test finish-tile finish-array
 	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/scan_chains.log)
 	$(call own_check,reset_sim,bash checks/reset_sim/run.sh | tee $(CHECK_LOGS)/reset_sim.log)
 	$(call own_check,scan_shift,bash checks/scan_shift/run.sh | tee $(CHECK_LOGS)/scan_shift.log)
+	$(call own_check,tile_wires,python3 checks/tile_wires.py --array $(ARRAY_PNR)/final.def --tile-lef $(TILE_FINAL_LEF) \
+	  --tile-def $(TILE_PNR)/final.def | tee $(CHECK_LOGS)/tile_wires.log)
 	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing SS | tee $(CHECK_LOGS)/flat_timing_SS.log)
 	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing FF | tee $(CHECK_LOGS)/flat_timing_FF.log)
+	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing SS shift | tee $(CHECK_LOGS)/flat_timing_shift_SS.log)
+	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing FF shift | tee $(CHECK_LOGS)/flat_timing_shift_FF.log)
 	$(call own_check,clock_skew,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew SS | tee $(CHECK_LOGS)/clock_skew_SS.log)
 	$(call own_check,clock_skew,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew FF | tee $(CHECK_LOGS)/clock_skew_FF.log)
+	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing SS | tee $(CHECK_LOGS)/view_timing_SS.log)
+	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing TT | tee $(CHECK_LOGS)/view_timing_TT.log)
+	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF | tee $(CHECK_LOGS)/view_timing_FF.log)
 
 # Sign-off
 # Every level from a clean checkout to GDS, the project checks, then the sign-off command on the

@@ -456,18 +456,20 @@ def write_tile_lef(path, pins):
 
 
 def run_cases(script, cases):
-    """Runs the check on each case and compares its exit code; 0 when all behave."""
+    """Runs the check on each case and compares its exit code, and its output with a reason where given."""
     import subprocess
     import sys
     wrong = 0
-    for label, arguments, expected in cases:
+    for label, arguments, expected, *reason in cases:
         result = subprocess.run([sys.executable, str(script), *map(str, arguments)],
                                 capture_output=True, text=True)
-        print(f"self-test case: {label} (expect exit {expected})")
-        for line in (result.stdout + result.stderr).splitlines():
+        print(f"self-test case: {label} (expect exit {expected}{', ' + repr(reason[0]) if reason else ''})")
+        output = result.stdout + result.stderr
+        for line in output.splitlines():
             print(f"    {line}")
-        verdict = "as expected" if result.returncode == expected else "WRONG"
+        matched = result.returncode == expected and all(text in output for text in reason)
+        verdict = "as expected" if matched else "WRONG"
         print(f"self-test {label}: exit {result.returncode}, {verdict}")
-        wrong += result.returncode != expected
+        wrong += not matched
     print(f"self-test: {len(cases) - wrong} passed, {wrong} failed")
     return 1 if wrong else 0

@@ -1,4 +1,5 @@
-# Flat array for timing: the top and 16 tile netlists at one corner, with their parasitics
+# Flat array for timing: the top and 16 tile netlists at one corner, with their parasitics,
+# or the top with the tiles as their Liberty view
 
 set check_root [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -130,18 +131,35 @@ proc root_fanout {port} {
 }
 
 # Load the session
-# CORNER is SS or FF. PARASITICS is spef (the routed levels) or estimate (placed DEFs, openroad only).
+# CORNER is SS, TT or FF and MODE func or shift. PARASITICS is spef (the routed levels) or
+# estimate (placed DEFs, openroad only). TILE_VIEW names a tile Liberty view that stands in for
+# the tile netlists and their SPEF.
 set corner [setting CORNER ""]
-if {$corner ni {SS FF}} {
-  cannot_run "set CORNER to SS or FF (one corner a session)"
+if {$corner ni {SS TT FF}} {
+  cannot_run "set CORNER to SS, TT or FF (one corner a session)"
+}
+set mode [setting MODE func]
+if {$mode ni {func shift}} {
+  cannot_run "MODE is func or shift, not $mode"
 }
 set parasitics [setting PARASITICS spef]
+set tile_view [setting TILE_VIEW ""]
 set work [setting CHECK_WORK $check_root/build/checks/timing]
-set sdc_file [setting SDC $check_root/constraints/sod_array.func.sdc]
+set sdc_file [setting SDC $check_root/constraints/sod_array.$mode.sdc]
 set tiles 16
 file mkdir $work
 
-if {$parasitics eq "spef"} {
+if {$tile_view ne ""} {
+  if {$parasitics ne "spef"} {
+    cannot_run "a tile view is timed with the top SPEF only"
+  }
+  set array_netlist [setting ARRAY_NETLIST $check_root/build/sod_array/pnr/final.v]
+  set array_spef [setting ARRAY_SPEF $check_root/build/sod_array/pnr/final.spef]
+  foreach path [list $tile_view $array_netlist $array_spef $sdc_file] {
+    need_file $path
+  }
+  set source_label "tile view [file tail $tile_view], top SPEF"
+} elseif {$parasitics eq "spef"} {
   set tile_netlist [setting TILE_NETLIST $check_root/build/sod_tile/pnr/final.v]
   set array_netlist [setting ARRAY_NETLIST $check_root/build/sod_array/pnr/final.v]
   set tile_spef [setting TILE_SPEF $check_root/build/sod_tile/pnr/final.spef]
@@ -186,9 +204,15 @@ if {$parasitics eq "estimate"} {
   read_kit_lefs
 }
 read_corner_liberty $corner
-read_verilog $tile_netlist
+if {$tile_view ne ""} {
+  if {[catch {read_liberty $tile_view} error]} {
+    cannot_run "read_liberty $tile_view: $error"
+  }
+} else {
+  read_verilog $tile_netlist
+}
 read_verilog $array_netlist
-set link_options [expr {[in_openroad] && $parasitics eq "spef" ? "-hier" : ""}]
+set link_options [expr {[in_openroad] && $parasitics eq "spef" && $tile_view eq "" ? "-hier" : ""}]
 if {[catch {link_design {*}$link_options sod_array} error]} {
   cannot_run "link_design: $error"
 }
@@ -205,9 +229,11 @@ if {$parasitics eq "spef"} {
   if {[catch {read_spef $array_spef} error]} {
     cannot_run "read_spef $array_spef: $error"
   }
-  foreach instance $tile_instances {
-    if {[catch {read_spef -path $instance $tile_spef} error]} {
-      cannot_run "read_spef -path $instance $tile_spef: $error"
+  if {$tile_view eq ""} {
+    foreach instance $tile_instances {
+      if {[catch {read_spef -path $instance $tile_spef} error]} {
+        cannot_run "read_spef -path $instance $tile_spef: $error"
+      }
     }
   }
 } else {
@@ -235,4 +261,10 @@ if {$clock_tree} {
 } else {
   set clock_label "ideal clocks (no clock tree yet)"
 }
-puts "flat design: corner $corner, $source_label, $clock_label"
+puts "flat design: $mode mode, corner $corner, $source_label, $clock_label"
+
+# The SDC's port budgets count from the mean clock arrival at the registers this session sees
+if {[info commands mean_clock_arrival] ne ""} {
+  set means [lmap clock [all_clocks] {format "%s %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]}]
+  puts "flat design: mean clock arrival of the port budgets: [join $means {, }]"
+}

@@ -69,11 +69,47 @@ proc small_spef {path design net driver} {
   close $channel
 }
 
-proc small_sdc {path period} {
+# Liberty view of the small tile: every output at delay after its clock edge, every input
+# checked with the setup and hold given
+proc small_view {path delay setup hold} {
+  set lines {}
+  lappend lines "library (small_tile_view) {" "  delay_model : table_lookup ;" "  time_unit : \"1ps\" ;"
+  lappend lines "  capacitive_load_unit (1, ff) ;" "  voltage_unit : \"1V\" ;" "  current_unit : \"1mA\" ;"
+  lappend lines "  pulling_resistance_unit : \"1kohm\" ;" "  nom_voltage : 0.7 ;" "  nom_temperature : 25 ;"
+  lappend lines "  nom_process : 1 ;" "  cell (sod_tile) {" "    area : 100 ;"
+  lappend lines "    pin (clk) { direction : input ; clock : true ; capacitance : 1 ; }"
+  lappend lines "    pin (scan_en) { direction : input ; capacitance : 1 ; }"
+  foreach pin {smp_in_valid llr_in_valid scan_in} {
+    lappend lines "    pin ($pin) {" "      direction : input ;" "      capacitance : 1 ;"
+    foreach {type value} [list setup_rising $setup hold_rising $hold] {
+      lappend lines "      timing () {" "        related_pin : \"clk\" ;" "        timing_type : $type ;"
+      lappend lines "        rise_constraint (scalar) { values (\"$value\") ; }"
+      lappend lines "        fall_constraint (scalar) { values (\"$value\") ; }" "      }"
+    }
+    lappend lines "    }"
+  }
+  foreach {pin edge} {smp_out_valid rising_edge llr_out_valid rising_edge scan_out falling_edge} {
+    lappend lines "    pin ($pin) {" "      direction : output ;" "      timing () {" "        related_pin : \"clk\" ;"
+    lappend lines "        timing_type : $edge ;"
+    foreach table {cell_rise cell_fall} {
+      lappend lines "        $table (scalar) { values (\"$delay\") ; }"
+    }
+    foreach table {rise_transition fall_transition} {
+      lappend lines "        $table (scalar) { values (\"20\") ; }"
+    }
+    lappend lines "      }" "    }"
+  }
+  lappend lines "  }" "}"
+  set channel [open $path w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+proc small_sdc {path period {scan_en 0} {input_delay 0}} {
   set channel [open $path w]
   puts $channel "create_clock -name clk -period $period \[get_ports clk\]"
-  puts $channel "set_case_analysis 0 \[get_ports scan_en\]"
-  puts $channel "set_input_delay 0 -clock clk \[get_ports {in_valid scan_in}\]"
+  puts $channel "set_case_analysis $scan_en \[get_ports scan_en\]"
+  puts $channel "set_input_delay $input_delay -clock clk \[get_ports {in_valid scan_in}\]"
   puts $channel "set_output_delay 0 -clock clk \[get_ports {out_valid scan_out}\]"
   close $channel
 }
@@ -89,22 +125,52 @@ proc run_self_test {script} {
   small_spef $folder/array.spef sod_array in_qn u_west_q:QN
   small_sdc $folder/good.sdc 952
   small_sdc $folder/fast.sdc 20
-  set common [list CORNER SS PARASITICS spef TILE_SPEF $folder/tile.spef ARRAY_SPEF $folder/array.spef \
+  small_sdc $folder/shift.sdc 5000 1
+  small_sdc $folder/fast_shift.sdc 20 1
+  small_sdc $folder/delayed.sdc 952 0 100
+  # An exception that hides one hop's sample endpoint
+  file copy $folder/good.sdc $folder/hidden.sdc
+  set channel [open $folder/hidden.sdc a]
+  puts $channel "set_false_path -to \[get_cells {u_tile\\\[3\\\]/u_capture.smp_out_valid_q}\]"
+  close $channel
+  small_view $folder/pessimistic.lib 150 100 100
+  small_view $folder/optimistic.lib 0 -300 -300
+  set common [list CORNER SS MODE func PARASITICS spef TILE_SPEF $folder/tile.spef ARRAY_SPEF $folder/array.spef \
                 ARRAY_NETLIST $folder/array.v CHECK_WORK $folder]
-  if {[string match *clock_skew* $script]} {
+  # Each case: label, settings, exit code, and a text its output must hold
+  set plain [list TILE_NETLIST $folder/tile.v SDC $folder/good.sdc]
+  if {[string match *view_timing* $script]} {
     set cases [list \
-      "equal clock paths" [list TILE_NETLIST $folder/tile.v SDC $folder/good.sdc] 0 \
+      "view slower than the tile" [list {*}$plain TILE_LIB $folder/pessimistic.lib] 0 "view_timing: PASS" \
+      "view 300 ps optimistic" [list {*}$plain TILE_LIB $folder/optimistic.lib] 1 "optimistic by more than" \
+      "missing view" [list {*}$plain TILE_LIB $folder/none.lib] 1 "cannot run: missing input" \
+      "missing tile SPEF" [list {*}$plain TILE_LIB $folder/pessimistic.lib TILE_SPEF $folder/none.spef] 1 \
+        "cannot run"]
+  } elseif {[string match *clock_skew* $script]} {
+    set cases [list \
+      "equal clock paths" $plain 0 "clock_skew: PASS" \
       "ten buffers of skew inside each tile" [list TILE_NETLIST $folder/skewed_tile.v SDC $folder/good.sdc] 1 \
-      "missing tile SPEF" [list TILE_NETLIST $folder/tile.v SDC $folder/good.sdc TILE_SPEF $folder/none.spef] 1]
+        "clock_skew: FAIL" \
+      "missing tile SPEF" [list {*}$plain TILE_SPEF $folder/none.spef] 1 "cannot run"]
   } else {
     set cases [list \
-      "952 ps period" [list TILE_NETLIST $folder/tile.v SDC $folder/good.sdc] 0 \
+      "952 ps period" $plain 0 "flat_timing: PASS" \
       "20 ps period, every hop misses setup" [list TILE_NETLIST $folder/tile.v SDC $folder/fast.sdc] 1 \
-      "missing tile SPEF" [list TILE_NETLIST $folder/tile.v SDC $folder/good.sdc TILE_SPEF $folder/none.spef] 1]
+        "endpoints violate" \
+      "missing tile SPEF" [list {*}$plain TILE_SPEF $folder/none.spef] 1 "cannot run" \
+      "shift mode, 5000 ps period" [list TILE_NETLIST $folder/tile.v MODE shift SDC $folder/shift.sdc] 0 \
+        "flat_timing: PASS (shift mode" \
+      "shift mode, 20 ps period" [list TILE_NETLIST $folder/tile.v MODE shift SDC $folder/fast_shift.sdc] 1 \
+        "endpoints violate" \
+      "TT, input delay 100 ps" [list TILE_NETLIST $folder/tile.v CORNER TT SDC $folder/delayed.sdc] 0 \
+        "PASS (func mode, setup and hold at TT" \
+      "mode test" [list {*}$plain MODE test] 1 "MODE is func or shift" \
+      "false path into u_tile[3]" [list TILE_NETLIST $folder/tile.v SDC $folder/hidden.sdc] 1 \
+        "fewer endpoints than the 1 input pins of u_tile\[3\]"]
   }
   set wrong 0
   set count 0
-  foreach {label settings expected} $cases {
+  foreach {label settings expected reason} $cases {
     incr count
     set environment [list env SELF_TEST= {*}[lmap {name value} [dict merge $common $settings] {string cat $name = $value}]]
     set status [catch {exec {*}$environment [info nameofexecutable] -threads 2 -no_init -no_splash -exit $script \
@@ -113,15 +179,15 @@ proc run_self_test {script} {
     if {![string is integer -strict $code]} {
       set code 1
     }
-    puts "self-test case: $label (expect exit $expected)"
+    puts "self-test case: $label (expect exit $expected, '$reason')"
     foreach line [split $output \n] {
-      if {[regexp {^(flat_timing|clock_skew|top|u_tile|array)} $line]} {
+      if {[regexp {^(flat_timing|clock_skew|view_timing|top|u_tile|array|setup|hold|summary|check|worst|mean)} $line]} {
         puts "    $line"
       }
     }
-    set verdict [expr {$code == $expected ? "as expected" : "WRONG"}]
-    puts "self-test $label: exit $code, $verdict"
-    incr wrong [expr {$code != $expected}]
+    set matched [expr {$code == $expected && [string first $reason $output] >= 0}]
+    puts "self-test $label: exit $code, [expr {$matched ? "as expected" : "WRONG"}]"
+    incr wrong [expr {!$matched}]
   }
   file delete -force $folder
   puts "self-test: [expr {$count - $wrong}] passed, $wrong failed"

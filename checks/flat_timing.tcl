@@ -1,4 +1,4 @@
-# Flat timing of the tile-to-tile paths: setup at SS, hold at FF (CORNER), one corner a session
+# Flat timing of the tile-to-tile paths in one mode (MODE): setup at SS, hold at FF, both at TT
 set check_name flat_timing
 set check_dir [file dirname [file normalize [info script]]]
 
@@ -9,20 +9,14 @@ if {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST) ne ""} {
 
 source $check_dir/flat_design.tcl
 
-if {$corner eq "SS"} {
-  set delay max
-  set check setup
-} else {
-  set delay min
-  set check hold
-}
+set checks [dict get {SS setup TT {setup hold} FF hold} $corner]
 
-# Registers by owner: u_tile[k] or the top
+# Registers by owner: u_tile[k] or the top. With a tile view the tile itself is the register.
 set owners [dict create]
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   set owner top
-  regexp {^(u_tile\[\d+\])/} $name -> owner
+  regexp {^(u_tile\[\d+\])(?:/|$)} $name -> owner
   dict lappend owners $owner $cell
 }
 foreach owner [list top {*}$tile_instances] {
@@ -31,13 +25,13 @@ foreach owner [list top {*}$tile_instances] {
   }
 }
 
-proc timing_paths {from to} {
-  global delay
+proc timing_paths {from to check} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
   return [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1000000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint]
 }
 
-# Paths are sorted into chains by the register that launches them
+# Paths are sorted into chains by the register that launches them, or by the tile pin it drives
 proc chain_of {startpoint} {
   if {[regexp {smp_out_} $startpoint]} {
     return sample
@@ -45,17 +39,24 @@ proc chain_of {startpoint} {
   if {[regexp {llr_out_} $startpoint]} {
     return LLR
   }
-  if {[regexp {lockup} $startpoint]} {
+  if {[regexp {lockup|^u_tile\[\d+\]/scan_out(\[\d+\])?$} $startpoint]} {
     return scan
   }
   return other
 }
 
-set label "$check at $corner, $source_label, $clock_label"
+set label "$mode mode, [join $checks { and }] at $corner, $source_label, $clock_label"
 set failures 0
+set summary [dict create]
 
-proc report_group {name paths expected} {
-  global failures label
+# Chain input pins of a tile, each of which must see a timed path from its west neighbour
+proc chain_inputs {tile chain} {
+  set pattern [dict get {sample smp_in_* LLR llr_in_* scan scan_in*} $chain]
+  return [llength [get_pins -quiet $tile/$pattern]]
+}
+
+proc report_group {check name paths expected {east ""}} {
+  global failures summary
   set groups [dict create]
   foreach chain $expected {
     dict set groups $chain {}
@@ -87,29 +88,67 @@ proc report_group {name paths expected} {
     if {$chain eq "other" && [llength $entries]} {
       lappend problems "paths that leave no chain register"
     }
+    if {$east ne "" && $chain ne "other"} {
+      set inputs [chain_inputs $east $chain]
+      if {[llength $entries] < $inputs} {
+        lappend problems "fewer endpoints than the $inputs input pins of $east"
+      }
+    }
     set verdict [expr {[llength $problems] ? "FAIL" : "pass"}]
     if {$verdict eq "FAIL"} {
       incr failures
     }
     set worst_text [expr {$worst eq {} ? "-" : [format "%.1f ps (%s -> %s)" {*}$worst]}]
-    puts [format "%-30s %-6s endpoints %4d  worst slack %s  limit >= 0  %s%s" $name $chain [llength $entries] \
-            $worst_text $verdict [expr {[llength $problems] ? "  ([join $problems {, }])" : ""}]]
+    puts [format "%-5s %-28s %-6s endpoints %4d  worst slack %s  limit >= 0  %s%s" $check $name $chain \
+            [llength $entries] $worst_text $verdict [expr {[llength $problems] ? "  ([join $problems {, }])" : ""}]]
+
+    # Totals of each chain over the hops
+    set kind [expr {$chain eq "all" ? $name : $chain}]
+    set count [llength $entries]
+    if {[dict exists $summary $check $kind]} {
+      lassign [dict get $summary $check $kind] previous_count previous_worst
+      incr count $previous_count
+      if {$worst eq {} || ($previous_worst ne {} && [lindex $previous_worst 0] < [lindex $worst 0])} {
+        set worst $previous_worst
+      }
+    }
+    dict set summary $check $kind [list $count $worst]
   }
 }
 
 puts "flat_timing: $label"
-
-# Top into the first tile and out of the last
 set first [lindex $tile_instances 0]
 set last [lindex $tile_instances end]
-report_group "top -> $first" [timing_paths [concat [dict get $owners top] [all_inputs]] [dict get $owners $first]] all
-report_group "$last -> top" [timing_paths [dict get $owners $last] [concat [dict get $owners top] [all_outputs]]] all
+set hops [expr {[llength $tile_instances] - 1}]
 
-# Every hop of the row
-for {set index 0} {$index < [llength $tile_instances] - 1} {incr index} {
-  set west [lindex $tile_instances $index]
-  set east [lindex $tile_instances [expr {$index + 1}]]
-  report_group "$west -> $east" [timing_paths [dict get $owners $west] [dict get $owners $east]] {sample LLR scan}
+foreach check $checks {
+  # Top into the first tile and out of the last
+  report_group $check "top -> $first" [timing_paths [concat [dict get $owners top] [all_inputs]] \
+                                          [dict get $owners $first] $check] all
+  report_group $check "$last -> top" [timing_paths [dict get $owners $last] \
+                                         [concat [dict get $owners top] [all_outputs]] $check] all
+
+  # Every hop of the row
+  for {set index 0} {$index < $hops} {incr index} {
+    set west [lindex $tile_instances $index]
+    set east [lindex $tile_instances [expr {$index + 1}]]
+    report_group $check "$west -> $east" [timing_paths [dict get $owners $west] [dict get $owners $east] $check] \
+      {sample LLR scan} $east
+  }
+}
+
+# Worst path of each chain over the whole row
+foreach check $checks {
+  foreach kind [list "top -> $first" sample LLR scan other "$last -> top"] {
+    if {![dict exists $summary $check $kind]} {
+      continue
+    }
+    lassign [dict get $summary $check $kind] count worst
+    set name [expr {$kind in {sample LLR scan other} ? "$kind, $hops hops" : $kind}]
+    set worst_text [expr {$worst eq {} ? "-" : [format "%.1f ps (%s -> %s)" {*}$worst]}]
+    puts [format "summary %-5s %-5s %-2s %-20s endpoints %5d  worst slack %s" $mode $check $corner $name $count \
+            $worst_text]
+  }
 }
 
 if {$failures} {
