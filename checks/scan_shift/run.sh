@@ -64,14 +64,30 @@ run_level() {
   fi
 
   command -v verilator > /dev/null || { echo "$label: FAIL, no verilator on PATH"; return 1; }
-  if ! verilator --binary --timing -j $threads --top-module scan_shift_tb --timescale 1ps/1ps \
+  build() {
+    rm -rf "$folder/obj"
+    verilator --binary --timing -j "$1" --top-module scan_shift_tb --timescale 1ps/1ps \
       --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style "${options[@]}" \
       +incdir+"$folder" -f "$folder/files.f" "$checks/scan_shift_tb.sv" \
-      --Mdir "$folder/obj" -o scan_shift_tb > "$folder/build.log" 2>&1; then
+      --Mdir "$folder/obj" -o scan_shift_tb > "$2" 2>&1
+  }
+  # The hierarchical makefile names the tile's wrapper and makefile as two targets of one
+  # rule, so a parallel build can verilate the tile twice at once, and the two runs then
+  # spoil each other's files. A failed build that shows two such runs is made again on one
+  # thread.
+  if ! build "$threads" "$folder/build.log"; then
+    if [ "$(grep -c 'Vsod_tile__hierMkArgs\.f' "$folder/build.log")" -ge 2 ]; then
+      echo "$label: note, two parallel verilations of the tile spoiled the build, building again on one thread"
+      cp "$folder/build.log" "$folder/build_parallel.log"
+      build 1 "$folder/build.log"
+    else
+      false
+    fi
+  fi || {
     grep -m5 '%Error' "$folder/build.log"
     echo "$label: FAIL, the testbench does not build (log $folder/build.log)"
     return 1
-  fi
+  }
 
   timeout $sim_timeout "$folder/obj/scan_shift_tb" +verilator+rand+reset+2 +verilator+seed+1 \
     > "$folder/sim.log" 2>&1
