@@ -189,6 +189,7 @@ checks: checks-self-test finish-tile finish-array
 	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/scan_chains.log)
 	$(call own_check,reset_sim,bash checks/reset_sim/run.sh | tee $(CHECK_LOGS)/reset_sim.log)
 	$(call own_check,scan_shift,bash checks/scan_shift/run.sh | tee $(CHECK_LOGS)/scan_shift.log)
+	$(call own_check,bumps,python3 flow/sod_array/bumps.py $(ARRAY_PNR)/final.def | diff -q - signoff/sod_array.bumps.toml)
 	$(call own_check,tile_wires,python3 checks/tile_wires.py --array $(ARRAY_PNR)/final.def --tile-lef $(TILE_FINAL_LEF) \
 	  --tile-def $(TILE_PNR)/final.def | tee $(CHECK_LOGS)/tile_wires.log)
 	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing SS | tee $(CHECK_LOGS)/flat_timing_SS.log)

@@ -1,4 +1,4 @@
-include = "signoff/sod_array.limits.toml"
+include = ["signoff/sod_array.limits.toml", "signoff/sod_array.bumps.toml"]
 design = "designs/sod_array.json"
 
 [files]
