@@ -289,6 +289,7 @@ ci: ci-model
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
+	$(MAKE) handoff-self-test
 
 ci-function: ci-function-tile ci-function-array
 

@@ -8,7 +8,7 @@ west edge. Every chain signal crosses that channel from a pin ``*_out_*`` of
 of these crossings is one straight M4 wire, timed every hop flat in both
 modes, and compared the tile's Liberty views with flat timing.
 
-The figures come from the final layouts of commit e92dab6, the one that keeps
+The figures come from the final layouts of commit cafd076, the one that keeps
 edge pins inside the die, rebuilt with ``make finish-tile finish-array``, and
 from ``make checks`` with the checks of this record (all 16 checks pass,
 6 min 46 s). The release run signs off these same layouts. Commands::
@@ -196,7 +196,7 @@ figures moved as follows.
 
    * - figure
      - bdaef20
-     - e92dab6
+     - cafd076
    * - worst setup at SS, func (``u_tile[15]`` -> ``scan_out[2]``)
      - +72.4 ps
      - +55.7 ps
