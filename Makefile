@@ -204,7 +204,8 @@ checks: checks-self-test finish-tile finish-array
 
 # Sign-off
 # Every level from a clean checkout to GDS, the project checks, then the sign-off command on the
-# tile and the top, one at a time, as each run takes most of the machine.
+# tile and the top, one at a time. The top's run reads the tile's report when it starts, for
+# the levels check and each tile's power, so the tile must have passed first.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
