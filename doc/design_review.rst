@@ -66,8 +66,9 @@ freeze.
      - Flat timing of the full array (checks/flat_timing.tcl), hold at FF on
        every tile-to-tile path, and the hold-buffer check
        (checks/hold_buffers.py). On the placed layouts with estimated wires
-       and ideal clocks the chain hops meet hold with 39.6 ps; the run with
-       every tile's extracted parasitics waits for the routed top.
+       and ideal clocks the chain hops meet hold with 39.6 ps. Routed, with
+       every tile's extracted parasitics, they meet it with 59.3 ps at FF in
+       both modes (runs/tile_boundary_1.rst).
    * - 5
      - A commit raises the request and ``rst_n`` falls before the
        acknowledge returns. The cfg_clk side still holds the request, so the

@@ -1,31 +1,31 @@
 name,figure,value
 sod_array,bench_latency_cycles,66
 sod_array,bench_symbols_per_cycle,32
-sod_array,cell_area_um2,2807.34
+sod_array,cell_area_um2,2722.28
 sod_array,core_area_um2,102352
 sod_array,die_area_um2,105396
 sod_array,excepted_endpoints,720
 sod_array,exceptions,30
-sod_array,hold_slack_ns,0.004574
+sod_array,hold_slack_ns,0.004933
 sod_array,max_delays_ns,9.952
 sod_array,period_ns,0.952
-sod_array,power_mw,89.2028
-sod_array,setup_slack_ns,0.131604
+sod_array,power_mw,89.0988
+sod_array,setup_slack_ns,0.107278
 sod_array,synth_cells,16896
 sod_array,throughput_gbd,33.6134
 sod_array,timed_endpoints,32782
-sod_array,wire_length_um,187393
+sod_array,wire_length_um,184878
 sod_tile,bench_latency_cycles,66
 sod_tile,bench_symbols_per_cycle,32
-sod_tile,cell_area_um2,3612.5
+sod_tile,cell_area_um2,3609.45
 sod_tile,core_area_um2,5484.24
 sod_tile,die_area_um2,5719.38
 sod_tile,excepted_endpoints,0
 sod_tile,exceptions,2
-sod_tile,hold_slack_ns,0.00463
+sod_tile,hold_slack_ns,0.005693
 sod_tile,period_ns,0.952
-sod_tile,power_mw,5.30412
-sod_tile,setup_slack_ns,0.038944
+sod_tile,power_mw,5.29928
+sod_tile,setup_slack_ns,0.056727
 sod_tile,synth_cells,20754
 sod_tile,timed_endpoints,21052
-sod_tile,wire_length_um,136382
+sod_tile,wire_length_um,135997
