@@ -12,44 +12,52 @@ updates each tile's copy of it, and an LLR-magnitude histogram. It has about
 
 ![Routed array: 16 tiles with engine 0 (blue) above engine 1 (green) and their chain registers (orange) at the west and east edges, the north strip (red) and the port columns (purple)](doc/images/array_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit ba4d4af, tagged `v1.0`. In a fresh clone of it,
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=14` gave SIGNOFF PASS
+with the release bars for `sod_tile` (28 checks) and for `sod_array`
+(30 checks) in 62 minutes, and `make handoff` then built and checked the
+hand-off views with a manifest that ends in PASS (runs/release_1.rst). The design is signed off, and
+signoff/pending is empty. The views are the array GDS with the 16 tiles
+merged in, the netlists of the top and the tile, the SPEF of both levels,
+the SDCs of both levels in `func` and `shift`, and the tile's LEF and Liberty
+at SS, TT and FF. doc/integration.rst tells chip integration how to use them.
+Commits after ba4d4af change only the README, doc/ and runs/.
+
 ## Targets and results
 
-Both levels are signed off. `make signoff` in a fresh clone of commit
-4d86eed, with an empty build folder, gave SIGNOFF PASS for the tile and for
-the array (runs/signoff_final_1.rst). The figures below come from that run
-and from the runs named in runs/ on the same layouts (runs/flow_hold_1.rst).
-Later commits change only CI's order of work, the mutant proofs and the
-documents.
+The figures come from the release run and from `make checks` in the same
+clone (runs/release_1.rst, runs/tile_boundary_1.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 33.6 GBd (32 symbols a cycle at 0.952 ns) | 32 symbols a cycle, 33.6 GBd | sign-off bench check |
 | latency | at most 72 cycles, equal for every word | 66 cycles for every word | sign-off bench check |
-| bench against the model | every run bit for bit | 12 of 12 runs pass in 33 s, also on both netlists from random starts | `tb/run_bench.sh`, sign-off bench and gatesim checks |
+| bench against the model | every run bit for bit | 12 of 12 runs pass, also on both netlists from random starts | sign-off bench and gatesim checks |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off coverage check |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 28 / 18, array 26 / 18 (pass) | sign-off mutants check |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 28 / 18, array 26 / 18 | sign-off mutants check |
 | cells | about 328,000 | 348,976 synthesized (20,754 a tile, 16,912 in the top) | synthesis |
-| placed WNS at SS, func | at least -48 ps | tile +99.5 ps, top +118.4 ps | CI's placed-timing check |
-| setup / hold, tile, sign-off | 0 / 0 ps | +38.9 ps at SS / +4.6 ps at FF | signoff_final_1 |
-| setup / hold, top, sign-off | 0 / 0 ps | +131.6 ps at SS / +4.6 ps at FF, tiles by their views | signoff_final_1 |
-| setup / hold, both flows | 0 / the flow's hold margin (tile 4 ps, top 2 ps) | tile +28.8 / +4.7 ps, top +117.3 / +6.6 ps | tile_route_5, array_route_5 |
-| flat setup / hold, across the array | 0 / 0 ps | +72.4 ps at SS / +11.8 ps at FF, every tile's SPEF | runs/flow_hold_1.rst |
-| router DRC, overflow, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | signoff_final_1 |
-| skew inside a tile | 60 ps | 28.1 ps flat | runs/flow_hold_1.rst |
-| skew across the array | 120 ps | 111.3 ps at SS, 58.1 ps at FF, flat | runs/flow_hold_1.rst |
-| SLVT share | at most 28% of cells | tile 4.6%, top 6.1%, array 4.6% | `make checks` |
-| hold buffers | under 7% of cell area | tile 3.38%, top 3.98% | `make checks` |
+| setup / hold, tile | 0 / 0 ps | +56.7 ps at SS / +5.7 ps at FF | release run |
+| setup / hold, top, tiles by their views | 0 / 0 ps | +107.3 ps at SS / +4.9 ps at FF | release run |
+| flat setup / hold, whole array, both modes | 0 / 0 ps | +55.7 ps at SS / +12.7 ps at FF; chain hops +169.2 / +59.3 ps | `make checks` |
+| tile-to-tile wires | one straight wire each | 8,970 of 8,970 nets, one M4 segment between pins at the same height | `make checks` |
+| router DRC, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | release run |
+| skew inside a tile | 60 ps | 42.6 ps flat | `make checks` |
+| skew across the array | 120 ps | 102.5 ps at SS, 51.0 ps at FF, flat | `make checks` |
+| SLVT share | at most 28% of cells | tile 5.3%, top 4.8%, array 5.2% | `make checks` |
+| hold buffers | under 7% of cell area | tile 3.43%, top 1.97% | `make checks` |
 | flops behind clock gates | 90% | tile 98.7%, top 98.4% | `make checks` |
 | scan chains | at most 10,000 flops | 16 row chains of 4,896 to 4,912, top chains 2,984 and 297; all 18 shift | `make checks` |
 | tile outline | at most 5,720 um2 | 30.348 x 188.460 um, 5,719 um2 | sign-off goals check |
 | die | at most 105,630 um2 | 542.16 x 194.40 um, 105,396 um2 | sign-off goals check |
-| tile utilization | 68% | 66.8% routed | tile_route_5 |
-| top utilization | 66% over its own regions | 67.7% routed | array_route_5 |
-| channels | at most 10 um | 2.05 um, placement blockages | checks/floorplan_check.py |
-| static IR drop | 1% tile, 2% top | tile 0.13%, top 1.32% | sign-off ir check |
-| power | | tile 5.30 mW, array 89.2 mW on the bench workload at TT | sign-off power check |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/signoff_final_1.rst |
-| array sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/signoff_final_1.rst |
+| tile utilization | 68% (62 to 70% by plan) | 66.7% routed | `make checks` |
+| top utilization | 66% over its own regions (62 to 70%) | 65.8% routed | `make checks` |
+| channels | at most 10 um | 2.05 um, placement blockages | `make checks` |
+| static IR drop | 1% tile, 2% top | tile 0.32%, top 1.54% from a bump model | release run |
+| power at TT on the workload | | tile 5.30 mW, array 89.1 mW | release run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | release run |
+| array sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run |
 
 ## Closed and open
 
@@ -60,10 +68,13 @@ testbench, constraints of both modes at both levels, synthesis, the
 floorplans, scan swap and stitching, placement, clock trees, routing and GDS
 of both levels, the tile's views at SS, TT and FF, each level's SPEF,
 equivalence of the synthesized and routed netlists with the RTL, flat timing
-and skew across the array, the project checks in checks/, and the hand-off
-views. The level table reaches the tiles over an 11-bit update bus since the
-RTL freeze (runs/array_update_1.rst), which brought the top to 67.7% of its
-own regions and the die within its goal. signoff/pending is empty.
+and skew across the array, both tile-boundary results
+(runs/tile_boundary_1.rst), the project checks in checks/, the hand-off
+views with their checks and manifest, and the integration notes. The last
+layout change keeps every edge pin inside its die and the tile's supply
+pins on M6 alone, both found by the hand-off checks. The top's IR drop is
+now judged from a bump model rather than from whole M9 straps. signoff/pending
+is empty.
 
 Known weaknesses:
 
@@ -73,13 +84,19 @@ Known weaknesses:
   checks/mutant_proofs/), and one (2) rests on an exhaustive check of its
   compare and an argument, not a full proof. Of the tile's four, two are
   argued and not proved (26 swaps the words of tiles k and k xor 4, 96
-  changes only words that see a mixed table), and two were not examined (15 and 107).
+  changes only words that see a mixed table), and two were not examined
+  (15 and 107). The release run drew the same mutants.
 - The bench checks the 19-cycle floor of a commit's handshake, which an
-  acknowledge that ignores the update would still pass (it gives 21 cycles);
-  the histogram run's bound catches that fault. Words that see a mixed table
+  acknowledge that ignores the update would still pass (it gives 21 cycles).
+  The histogram run's bound catches that fault. Words that see a mixed table
   during an update are not checked, since the specification leaves them open.
 - The sign-off DRC ran on a sample of windows, as the command draws them
-  (36 of the tile's 76).
+  (36 of the tile's 76), also with the release bars.
+- Sign-off times the top with the tile views, whose port budgets count from a
+  later mean clock arrival than flat timing does, so its port slack reads up
+  to 33 ps better than flat. The integration notes give the flat figures.
+- The tile views are compared with flat timing in func mode only, on the
+  worst path of each hop and chain.
 
 ## Using it
 
@@ -87,35 +104,34 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's tests; the sign-off bench and coverage checks of both
-levels and the array's mutant check; synthesis, placement, clock tree,
-routing and GDS of both levels at full size; equivalence of the synthesized
-and routed netlists; the project checks on the final layouts (`make checks`);
-sign-off's layout and timing groups on both routed levels, which fail on an
-unconstrained endpoint, an unmatched constraint, an illegal macro, an
-unconnected supply, an unrouted net or negative slack that signoff/pending
-does not list; and early sign-off on each placed level. The function
-checks run beside the flow, and the layout and early groups beside each
-other. It took 25 minutes in a clean clone of commit 3a158a9 (40 minutes
-with the function checks of both levels one after the other, and 36 before
-the flow ran beside them).
+It runs the model's tests and the hand-off checks' self-tests; the sign-off
+bench and coverage checks of both levels and the array's mutant check;
+synthesis, placement, clock tree, routing and GDS of both levels at full
+size; equivalence of the synthesized and routed netlists; the project checks
+on the final layouts (`make checks`); sign-off's layout and timing groups on
+both routed levels, which fail on an unconstrained endpoint, an unmatched
+constraint, an illegal macro, an unconnected supply, an unrouted net or
+negative slack that signoff/pending does not list; and early sign-off on
+each placed level. The function checks run beside the flow, and the layout
+and early groups beside each other. It took 25 minutes in a clean clone of
+commit 3a158a9, before the checks of the tile boundary were added.
 
 Other targets:
 
 - `make route finish-tile finish-array` builds both levels to GDS and SPEF;
-- `make checks` runs the project checks, each after its self-test;
+- `make checks` runs the project checks, each after its self-test (7
+  minutes);
 - `make signoff` builds everything, runs the checks, then the full sign-off
-  command on the tile and on the top, one after the other (90 minutes
-  in a fresh clone on a shared machine); `SIGNOFF_FLAGS=--record` renews
-  runs/signoff.csv;
-- `make handoff` collects the top's GDS, the tile's GDS, LEF and Liberty at
-  SS, TT and FF, both netlists, SPEFs and SDCs into `build/handoff/` with a
-  manifest;
-- `make picture` draws the placed levels;
-- `checks/mutant_proofs/run.sh` proves four surviving mutants of the
-  array's draw equal to the RTL at every output (`--self-test` shows that
-  the proofs fail on changes that do show), and `capture_tail.sby` beside it
-  proves a fifth.
+  command on the tile and then on the top (62 minutes in a fresh clone
+  with `SIGNOFF_CORES=14`); `SIGNOFF_FLAGS=--release` applies the release
+  bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its
+  own;
+- `make handoff` copies the views of the last sign-off into `build/handoff/`,
+  checks them and writes `build/handoff/MANIFEST` (handoff/README.rst);
+- `make picture` draws the placed levels and the routed array;
+- `checks/mutant_proofs/run.sh` proves surviving mutants of the array's
+  draw equal to the RTL at every output (`--self-test` shows that the proofs
+  fail on changes that do show).
 
 The project needs these installed tools:
 
@@ -123,9 +139,9 @@ The project needs these installed tools:
   the project writes no copy or wrapper of its checks;
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   with their versions and the step each runs in tools/README.rst;
-- OpenROAD (pictures), Verilator, KLayout, SymbiYosys with Yices and Z3,
-  Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
-  in `$FLOW_HOME`.
+- OpenROAD (pictures), Verilator, KLayout with its Python module,
+  SymbiYosys with Yices and Z3, Python 3.11 with pytest, and the ASAP7
+  platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -136,8 +152,9 @@ The project needs these installed tools:
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact Python model and the generator of tests/cases/ |
 | constraints/ | SDCs of both levels in the func and shift modes |
-| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts |
+| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts, the bump model |
 | tools/ | everything that names the team's tools |
 | checks/ | the project's own checks beyond sign-off |
-| signoff/ | sign-off configurations, locked limits and the open items |
+| handoff/ | the checks of the hand-off views and the manifest |
+| signoff/ | sign-off configurations, locked limits, the bump model and the open items |
 | runs/ | the table of runs and a record of each run that decided something |
