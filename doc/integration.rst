@@ -7,9 +7,8 @@ west edge and the inner FEC decoder on its east edge, takes 32 samples and
 gives 64 LLRs per ``clk`` cycle, and is configured over a register port at
 its north edge. These notes list what the chip must provide and what it may
 assume. The ports and registers are in doc/interface.rst. The figures below
-come from the sign-off of release 1.0, whose figures runs/signoff.csv
-records, and from the flat checks of its layouts in
-runs/tile_boundary_1.rst.
+come from the sign-off of release 1.0 (runs/release_1.rst) and from the
+flat checks of its layouts (runs/tile_boundary_1.rst).
 
 Lane division
 -------------
@@ -356,7 +355,9 @@ Hand-off views
 ``make handoff`` collects the views from the databases of the last
 ``make signoff`` into ``build/handoff/``, one folder a level, checks each of
 them and writes a manifest. Nothing of it is committed. Its format and checks
-are in handoff/README.rst.
+are in handoff/README.rst. The views of release 1.0 come from the release run
+of commit ba4d4af, whose manifest ended in PASS with every view that sign-off
+read unchanged since it was judged (runs/release_1.rst).
 
 .. list-table::
    :header-rows: 1
