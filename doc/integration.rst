@@ -5,8 +5,7 @@ Integration notes
 quarter of a 106.25 GBd PAM4 lane. It sits between the lane equalizer on its
 west edge and the inner FEC decoder on its east edge, takes 32 samples and
 gives 64 LLRs per ``clk`` cycle, and is configured over a register port at
-its north edge. These notes list what the chip must provide and what it may
-assume. The ports and registers are in doc/interface.rst. The figures below
+its north edge. The ports and registers are in doc/interface.rst. The figures below
 come from the sign-off of release 1.0 (runs/release_1.rst) and from the
 flat checks of its layouts (runs/tile_boundary_1.rst).
 
