@@ -114,7 +114,7 @@ constraint, an illegal macro, an unconnected supply, an unrouted net or
 negative slack that signoff/pending does not list; and early sign-off on
 each placed level. The function checks run beside the flow, and the layout
 and early groups beside each other. It took 25 minutes in a clean clone of
-commit 3a158a9, before the checks of the tile boundary were added.
+commit eb00090, with an empty HOME.
 
 Other targets:
 
