@@ -91,7 +91,7 @@ route-array: $(ARRAY_PNR)/6_route.odb
 finish-array: $(ARRAY_PNR)/final.gds $(ARRAY_PNR)/final.v $(ARRAY_PNR)/final.spef
 route: route-tile route-array
 
-# Picture of the routed array for the README, with the tiles' regions drawn over the wires
+# Picture of the routed array for the README, with the tiles' regions outlined over the cells and wires
 $(ARRAY_PNR)/array_routed.png: $(ARRAY_PNR)/final.gds $(ARRAY_PNR)/final.def $(TILE_PNR)/final.def \
 	$(FLOW_DIR)/common/routed_picture.py
 	$(KLAYOUT) -zz -rd gds=$(ARRAY_PNR)/final.gds -rd array_def=$(ARRAY_PNR)/final.def \

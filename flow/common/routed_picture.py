@@ -1,4 +1,4 @@
-# Picture of the routed array with the tiles' regions drawn over it
+# Picture of the routed array, with the tiles' regions outlined over its cells and wires
 #
 # Run as: klayout -zz -rd gds=ARRAY.gds -rd array_def=ARRAY.def -rd tile_def=TILE.def
 #         -rd image=OUT.png -rd width=PIXELS -r routed_picture.py
@@ -53,6 +53,43 @@ layout.read(gds)
 top = layout.top_cell()
 dbu = layout.dbu
 
+# Fillers cleared so that the placement density shows
+for cell in layout.each_cell():
+    if cell.name.startswith("FILLER"):
+        cell.clear()
+
+# Pixel grid over the die
+margin = 2.0
+pixel = (array_die[2] - array_die[0] + 2 * margin) / width
+height = round((array_die[3] - array_die[1] + 2 * margin) / pixel)
+origin = pya.DPoint(array_die[0] - margin, array_die[1] - margin)
+step = round(pixel / dbu)
+
+
+# A wire or cell is far below a pixel here, so each layer is drawn as the share of every pixel it
+# covers. Drawn as shapes, any layer would fill the whole die.
+def coverage(layer_number):
+    region = pya.Region(top.begin_shapes_rec(layout.layer(layer_number, 0)))
+    rows = region.rasterize(pya.Point(round(origin.x / dbu), round(origin.y / dbu)), pya.Vector(step, step),
+                            width, height)
+    return [min(1.0, area / step ** 2) for row in rows for area in row]
+
+
+# Cell outlines, then M3 and M4, each blended over the layers below
+# The shares are rounded to sixths, which keeps the PNG near a quarter of a megabyte.
+layers = [
+    (100, (0xd8, 0xc4, 0xa0), 0.8),
+    (30, (0x50, 0x70, 0xb0), 0.9),
+    (40, (0xb0, 0x50, 0x50), 0.9),
+]
+channels = [[1.0] * (width * height) for _ in range(3)]
+for number, color, gain in layers:
+    for index, share in enumerate(coverage(number)):
+        alpha = round(min(1.0, share * gain) * 6) / 6
+        for channel, level in zip(channels, color):
+            channel[index] += (level / 255 - channel[index]) * alpha
+background = pya.Image(width, height, pya.DCplxTrans(pixel, 0, False, origin.x, origin.y), *channels)
+
 
 def add_boxes(layer_number, boxes):
     layer = layout.layer(layer_number, 0)
@@ -69,9 +106,9 @@ def tile_boxes(region):
 
 tile_top = max(y for _, y in tiles.values()) + tile_die[3]
 overlays = [
-    (1001, "engine 0", "#1f5fbf", tile_boxes("engine_0")),
-    (1002, "engine 1", "#2e9e4a", tile_boxes("engine_1")),
-    (1003, "chain registers", "#d98c1a", tile_boxes("chain_west") + tile_boxes("chain_east")),
+    (1003, "chain registers", "#e08a00", tile_boxes("chain_west") + tile_boxes("chain_east")),
+    (1001, "engine 0", "#1040c0", tile_boxes("engine_0")),
+    (1002, "engine 1", "#108030", tile_boxes("engine_1")),
     (1004, "north strip", "#c8302c", [(array_die[0], tile_top, array_die[2], array_die[3])]),
     (1005, "port columns", "#8e44ad", [array_regions["west_port"], array_regions["east_port"]]),
 ]
@@ -84,29 +121,20 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
+view.insert_image(background)
 
-# Routing in grey, overlays hatched
+# Overlays as outlines only
 view.clear_layers()
-for number in (30, 40):
-    props = pya.LayerPropertiesNode()
-    props.source = f"{number}/0@1"
-    props.fill_color = 0xd4d4d4
-    props.frame_color = 0xd4d4d4
-    props.dither_pattern = 0
-    props.width = 0
-    view.insert_layer(view.end_layers(), props)
 for number, _, color, _ in overlays:
     props = pya.LayerPropertiesNode()
     props.source = f"{number}/0@1"
     props.fill_color = int(color[1:], 16)
     props.frame_color = int(color[1:], 16)
-    props.dither_pattern = 9
+    props.dither_pattern = 1
     props.width = 2
     view.insert_layer(view.end_layers(), props)
 
-margin = 2.0
-view.zoom_box(pya.DBox(array_die[0] - margin, array_die[1] - margin, array_die[2] + margin, array_die[3] + margin))
-height = round(width * (array_die[3] - array_die[1] + 2 * margin) / (array_die[2] - array_die[0] + 2 * margin))
+view.zoom_box(pya.DBox(origin.x, origin.y, origin.x + width * pixel, origin.y + height * pixel))
 view.save_image(image, width, height)
-print(f"routed_picture: {image} {width} x {height} px, 16 tiles, overlays "
+print(f"routed_picture: {image} {width} x {height} px, 16 tiles, cells with M3 and M4 by coverage, outlines of "
       + ", ".join(label for _, label, _, _ in overlays))
