@@ -155,7 +155,8 @@ if {$tile_view ne ""} {
   }
   set array_netlist [setting ARRAY_NETLIST $check_root/build/sod_array/pnr/final.v]
   set array_spef [setting ARRAY_SPEF $check_root/build/sod_array/pnr/final.spef]
-  foreach path [list $tile_view $array_netlist $array_spef $sdc_file] {
+  set input_files [list $tile_view $array_netlist $array_spef $sdc_file]
+  foreach path $input_files {
     need_file $path
   }
   set source_label "tile view [file tail $tile_view], top SPEF"
@@ -164,7 +165,8 @@ if {$tile_view ne ""} {
   set array_netlist [setting ARRAY_NETLIST $check_root/build/sod_array/pnr/final.v]
   set tile_spef [setting TILE_SPEF $check_root/build/sod_tile/pnr/final.spef]
   set array_spef [setting ARRAY_SPEF $check_root/build/sod_array/pnr/final.spef]
-  foreach path [list $tile_netlist $array_netlist $tile_spef $array_spef $sdc_file] {
+  set input_files [list $tile_netlist $array_netlist $tile_spef $array_spef $sdc_file]
+  foreach path $input_files {
     need_file $path
   }
   set source_label "SPEF"
@@ -175,7 +177,8 @@ if {$tile_view ne ""} {
   set tile_def [setting TILE_DEF $check_root/build/sod_tile/pnr/4_place.def]
   set array_def [setting ARRAY_DEF $check_root/build/sod_array/pnr/4_place.def]
   set tile_lef [setting TILE_LEF $check_root/build/sod_tile/views/sod_tile.lef]
-  foreach path [list $tile_def $array_def $tile_lef $sdc_file] {
+  set input_files [list $tile_def $array_def $tile_lef $sdc_file]
+  foreach path $input_files {
     need_file $path
   }
   # The netlists come from the placed DEFs, each written in a session of its own
@@ -262,6 +265,7 @@ if {$clock_tree} {
   set clock_label "ideal clocks (no clock tree yet)"
 }
 puts "flat design: $mode mode, corner $corner, $source_label, $clock_label"
+puts "flat design: inputs [join [lmap path $input_files {file normalize $path}] {, }]"
 
 # The SDC's port budgets count from the mean clock arrival at the registers this session sees
 if {[info commands mean_clock_arrival] ne ""} {

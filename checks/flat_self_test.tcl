@@ -135,17 +135,32 @@ proc run_self_test {script} {
   close $channel
   small_view $folder/pessimistic.lib 150 100 100
   small_view $folder/optimistic.lib 0 -300 -300
+  file mkdir $folder/views
+  file copy $folder/pessimistic.lib $folder/views/sod_tile_SS.lib
   set common [list CORNER SS MODE func PARASITICS spef TILE_SPEF $folder/tile.spef ARRAY_SPEF $folder/array.spef \
                 ARRAY_NETLIST $folder/array.v CHECK_WORK $folder]
   # Each case: label, settings, exit code, and a text its output must hold
   set plain [list TILE_NETLIST $folder/tile.v SDC $folder/good.sdc]
+  set shift [list TILE_NETLIST $folder/tile.v MODE shift SDC $folder/shift.sdc]
   if {[string match *view_timing* $script]} {
     set cases [list \
       "view slower than the tile" [list {*}$plain TILE_LIB $folder/pessimistic.lib] 0 "view_timing: PASS" \
       "view 300 ps optimistic" [list {*}$plain TILE_LIB $folder/optimistic.lib] 1 "optimistic by more than" \
       "missing view" [list {*}$plain TILE_LIB $folder/none.lib] 1 "cannot run: missing input" \
       "missing tile SPEF" [list {*}$plain TILE_LIB $folder/pessimistic.lib TILE_SPEF $folder/none.spef] 1 \
-        "cannot run"]
+        "cannot run" \
+      "shift mode, view slower than the tile" [list {*}$shift TILE_LIB $folder/pessimistic.lib] 0 \
+        "view_timing: PASS (shift mode at SS)" \
+      "shift mode, view 300 ps optimistic" [list {*}$shift TILE_LIB $folder/optimistic.lib] 1 \
+        "chain hop kinds in shift mode at SS" \
+      "shift mode, view 300 ps optimistic at FF" [list {*}$shift CORNER FF TILE_LIB $folder/optimistic.lib] 1 \
+        "chain hop kinds in shift mode at FF" \
+      "shift mode, missing SDC" [list {*}$shift TILE_LIB $folder/pessimistic.lib SDC $folder/none.sdc] 1 \
+        "cannot run" \
+      "mode test" [list {*}$plain MODE test TILE_LIB $folder/pessimistic.lib] 1 "MODE is func or shift" \
+      "shift mode, views folder" [list {*}$shift TILE_VIEWS $folder/views] 0 "view_timing: PASS (shift mode at SS)" \
+      "views folder without the corner" [list {*}$plain TILE_VIEWS $folder] 1 \
+        "cannot run: missing input: $folder/sod_tile_SS.lib"]
   } elseif {[string match *clock_skew* $script]} {
     set cases [list \
       "equal clock paths" $plain 0 "clock_skew: PASS" \

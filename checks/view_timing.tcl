@@ -1,4 +1,4 @@
-# Tile Liberty view against flat timing of the chain hops, func mode, one corner (CORNER)
+# Tile Liberty view against flat timing of the chain hops, one corner (CORNER) and mode (MODE)
 set check_name view_timing
 set check_dir [file dirname [file normalize [info script]]]
 set check_root [file dirname $check_dir]
@@ -24,10 +24,12 @@ set corner [setting CORNER ""]
 if {$corner ni {SS TT FF}} {
   cannot_run "set CORNER to SS, TT or FF (one corner a run)"
 }
-if {[setting MODE func] ne "func"} {
-  cannot_run "the tile views are made in func mode, not [setting MODE func]"
+set mode [setting MODE func]
+if {$mode ni {func shift}} {
+  cannot_run "MODE is func or shift, not $mode"
 }
-set view [setting TILE_LIB $check_root/build/sod_tile/pnr/views/sod_tile_$corner.lib]
+set views [setting TILE_VIEWS $check_root/build/sod_tile/pnr/views]
+set view [setting TILE_LIB $views/sod_tile_$corner.lib]
 if {![file exists $view] || [file size $view] == 0} {
   cannot_run "missing input: $view"
 }
@@ -41,7 +43,9 @@ file mkdir $work
 # The view may read a slack at most this much better than flat timing of the same hop. On the
 # chain hops of the signed-off layout it reads 0.2 to 1.4 ps less setup slack at SS and TT and
 # at most 0.3 ps more hold slack at TT and FF, so 2 ps leaves room for the interpolation of its
-# tables and no more.
+# tables and no more. The view is made in func mode. In shift mode, where scan_en opens the
+# tile's clock gates and the period is 5.0 ns, the hops read the same differences, so the bound
+# stays.
 # The paths into the first tile and out of the last are printed but not judged. The top's SDC
 # counts their port budgets from the mean clock arrival at the registers that the timer sees,
 # and with the view it sees the tile clock pins instead of the tile registers, so the two
@@ -50,9 +54,9 @@ set bound [setting VIEW_BOUND 2.0]
 
 # Runs flat_timing.tcl in a session of its own, with or without the view, and reads its lines
 proc run_session {name view} {
-  global timer check_dir work corner means
-  set log $work/view_timing_${corner}_$name.log
-  set command [list env CORNER=$corner MODE=func TILE_VIEW=$view SELF_TEST= {*}$timer $check_dir/flat_timing.tcl]
+  global timer check_dir work corner mode means
+  set log $work/view_timing_${mode}_${corner}_$name.log
+  set command [list env CORNER=$corner MODE=$mode TILE_VIEW=$view SELF_TEST= {*}$timer $check_dir/flat_timing.tcl]
   catch {exec {*}$command > $log.raw 2>@1}
   set channel [open $log.raw]
   set lines [lsearch -all -inline -not [split [read $channel] \n] *STA-1212*]
@@ -83,6 +87,9 @@ proc run_session {name view} {
     dict set means $name $text
   }
   puts "$name session: $verdict"
+  if {[regexp {^flat design: inputs (.*)$} [lsearch -inline -regexp $lines {^flat design: inputs }] -> files]} {
+    puts "$name session reads $files"
+  }
   return $groups
 }
 
@@ -129,7 +136,7 @@ dict for {key entry} $flat {
   dict set rows $row [list $flat_total $view_total $flat_worst $view_worst $largest $largest_hop]
 }
 
-puts "view_timing: func mode at $corner, [file tail $view] against flat timing, bound: the view at most\
+puts "view_timing: $mode mode at $corner, [file tail $view] against flat timing, bound: the view at most\
       [format %.1f $bound] ps better"
 puts [format "%-5s %-18s %11s %11s %11s %12s  %-32s %s" check kind endpoints view flat "view - flat" \
         "most optimistic hop" verdict]
@@ -161,8 +168,8 @@ foreach row $order {
 
 if {$failures} {
   puts "view_timing: FAIL (the view is optimistic by more than [format %.1f $bound] ps on $failures\
-        chain hop kinds at $corner)"
+        chain hop kinds in $mode mode at $corner)"
   exit 1
 }
-puts "view_timing: PASS (func mode at $corner)"
+puts "view_timing: PASS ($mode mode at $corner)"
 exit 0
