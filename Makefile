@@ -169,6 +169,7 @@ TILE_FINAL_LEF := $(TILE_PNR)/views/sod_tile.lef
 checks-self-test:
 	python3 checks/vt_share.py --self-test
 	python3 checks/hold_buffers.py --self-test
+	python3 checks/cell_census.py --self-test
 	python3 checks/clock_gating.py --self-test
 	python3 checks/scan_chains.py --self-test
 	python3 checks/tile_wires.py --self-test
@@ -183,6 +184,9 @@ checks: checks-self-test finish-tile finish-array
 	$(call own_check,floorplan,$(MAKE) check-floorplan)
 	$(call own_check,vt_share,python3 checks/vt_share.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def | tee $(CHECK_LOGS)/vt_share.log)
 	$(call own_check,hold_buffers,python3 checks/hold_buffers.py --inputs $(FINAL_DEFS) | tee $(CHECK_LOGS)/hold_buffers.log)
+	$(call own_check,cell_census,python3 checks/cell_census.py --tile-def $(TILE_PNR)/final.def --array-def $(ARRAY_PNR)/final.def \
+	  --tile-netlist $(TILE_PNR)/final.v --array-netlist $(ARRAY_PNR)/final.v --tile-lef $(TILE_FINAL_LEF) \
+	  | tee $(CHECK_LOGS)/cell_census.log)
 	$(call own_check,clock_gating,python3 checks/clock_gating.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def \
 	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/clock_gating.log)
 	$(call own_check,scan_chains,python3 checks/scan_chains.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def \
@@ -201,6 +205,9 @@ checks: checks-self-test finish-tile finish-array
 	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing SS | tee $(CHECK_LOGS)/view_timing_SS.log)
 	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing TT | tee $(CHECK_LOGS)/view_timing_TT.log)
 	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF | tee $(CHECK_LOGS)/view_timing_FF.log)
+	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing SS shift | tee $(CHECK_LOGS)/view_timing_shift_SS.log)
+	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing TT shift | tee $(CHECK_LOGS)/view_timing_shift_TT.log)
+	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF shift | tee $(CHECK_LOGS)/view_timing_shift_FF.log)
 
 # Sign-off
 # Every level from a clean checkout to GDS, the project checks, then the sign-off command on the

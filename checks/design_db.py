@@ -101,6 +101,7 @@ class Design:
         self.nets = {}
         self.ports = {}
         self.port_nets = {}
+        self.net_uses = {}
 
     def connect(self, inst, pin, net):
         self.nets.setdefault(net, []).append((inst, pin))
@@ -187,6 +188,9 @@ def read_def(path, text):
                     raise CheckError(f"{path}: net {net} names an unknown component {inst}")
                 design.connect(inst, unescape_def(pin), net)
         design.nets.setdefault(net, [])
+        use = re.search(r"\+\s*USE\s+(\w+)", match.group(3) or "")
+        if use:
+            design.net_uses[net] = use.group(1)
     if not design.masters:
         raise CheckError(f"{path}: no components")
     return design
@@ -423,7 +427,7 @@ def is_inverter(master):
 
 # Self-tests
 
-def write_def(path, name, components, nets, ports=()):
+def write_def(path, name, components, nets, ports=(), clock_nets=()):
     """A small placed DEF: components {inst: master}, nets {net: [(inst or PIN, pin)]}, ports {name: dir}."""
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {name} ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 100000 ) ;"]
@@ -440,7 +444,7 @@ def write_def(path, name, components, nets, ports=()):
     for net, members in nets.items():
         terms = " ".join(f"( {inst.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} {pin} )"
                          if inst != "PIN" else f"( PIN {pin} )" for inst, pin in members)
-        lines.append(f"    - {net} {terms} + USE SIGNAL ;")
+        lines.append(f"    - {net} {terms} + USE {'CLOCK' if net in clock_nets else 'SIGNAL'} ;")
     lines.append("END NETS")
     lines.append("END DESIGN")
     Path(path).write_text("\n".join(lines) + "\n")

@@ -560,7 +560,64 @@ Floorplan
 The first estimate was about 19,000 cells and 5,000 flops per tile and 24,000
 cells in the top. The first synthesis gave 20,600 cells and 4,890 flops per
 tile and 17,000 cells in the top, 346,000 in all (runs/synth_counts.rst), and
-those are the planned sizes from here on. The table below gives the first cut
+those are the planned sizes from here on.
+
+The first estimate came to about 328,000 placed cells before repair. The
+routed array holds 407,731 cells in its netlists, 24% more. Logic, flops,
+clock gates and lock-up latches account for 348,254 of them, close to the
+348,976 cells of synthesis. The rest are the 59,477 buffers (14.6%) that the
+clock tree, hold repair and setup, slew and port repair added. Tap cells, end
+caps and fillers are placed as well but are not in the netlists, and no decap
+cells are placed. The figures come from
+``python3 checks/cell_census.py`` on the final DEFs and netlists, which
+``make checks`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - tile
+     - top
+     - array (16 tiles and the top)
+   * - logic and flops
+     - 20,546
+     - 17,356
+     - 346,092
+   * - clock gates
+     - 118
+     - 16
+     - 1,904
+   * - clock tree buffers
+     - 607
+     - 380
+     - 10,092
+   * - hold buffers
+     - 1,542
+     - 588
+     - 25,260
+   * - repair buffers
+     - 1,415
+     - 1,485
+     - 24,125
+   * - lock-up latches
+     - 16
+     - 2
+     - 258
+   * - cells in the netlists
+     - 24,244
+     - 19,827
+     - 407,731
+   * - tap cells and end caps
+     - 1,736
+     - 2,863
+     - 30,639
+   * - fillers
+     - 65,658
+     - 51,933
+     - 1,102,461
+
+The logic includes 81,697 flops and 577 tie cells. Clock gates are counted
+apart from it. Most repair buffers (22,906) come from setup repair. The table below gives the first cut
 and the final layout, whose outlines are fixed with the RTL.
 
 .. list-table::

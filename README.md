@@ -10,7 +10,7 @@ stages, a register port on its own clock, the level table with the bus that
 updates each tile's copy of it, and an LLR-magnitude histogram. It has about
 349,000 cells.
 
-![Routed array: 16 tiles with engine 0 (blue) above engine 1 (green) and their chain registers (orange) at the west and east edges, the north strip (red) and the port columns (purple)](doc/images/array_routed.png)
+![Routed array: placed cells (tan) and their M3 and M4 wires in 16 tiles, with outlines of engine 0 (blue) above engine 1 (green), their chain registers (orange) at the west and east edges, the north strip (red) and the port columns (purple)](doc/images/array_routed.png)
 
 ## Release 1.0
 
@@ -23,7 +23,9 @@ signoff/pending is empty. The views are the array GDS with the 16 tiles
 merged in, the netlists of the top and the tile, the SPEF of both levels,
 the SDCs of both levels in `func` and `shift`, and the tile's LEF and Liberty
 at SS, TT and FF. doc/integration.rst tells chip integration how to use them.
-Commits after ba4d4af change only the README, doc/ and runs/.
+Commits after ba4d4af leave the design and its layouts as they are. They
+change only the README, doc/, runs/, the project checks (checks/ and their
+lines in the Makefile) and the script of the README picture.
 
 ## Targets and results
 
@@ -37,7 +39,7 @@ clone (runs/release_1.rst, runs/tile_boundary_1.rst).
 | bench against the model | every run bit for bit | 12 of 12 runs pass, also on both netlists from random starts | sign-off bench and gatesim checks |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off coverage check |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | tile 28 / 18, array 26 / 18 | sign-off mutants check |
-| cells | about 328,000 | 348,976 synthesized (20,754 a tile, 16,912 in the top) | synthesis |
+| cells | about 328,000 | 348,976 synthesized (20,754 a tile, 16,912 in the top); 407,731 routed, 346,092 of them logic | synthesis, `make checks` |
 | setup / hold, tile | 0 / 0 ps | +56.7 ps at SS / +5.7 ps at FF | release run |
 | setup / hold, top, tiles by their views | 0 / 0 ps | +107.3 ps at SS / +4.9 ps at FF | release run |
 | flat setup / hold, whole array, both modes | 0 / 0 ps | +55.7 ps at SS / +12.7 ps at FF; chain hops +169.2 / +59.3 ps | `make checks` |
@@ -95,8 +97,9 @@ Known weaknesses:
 - Sign-off times the top with the tile views, whose port budgets count from a
   later mean clock arrival than flat timing does, so its port slack reads up
   to 33 ps better than flat. The integration notes give the flat figures.
-- The tile views are compared with flat timing in func mode only, on the
-  worst path of each hop and chain.
+- The tile views are compared with flat timing on the worst path of each hop
+  and chain, in both modes, and the views themselves are made in func mode
+  (runs/view_timing_shift_1.rst).
 
 ## Using it
 
