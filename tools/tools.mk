@@ -84,3 +84,14 @@ equiv_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
 
 # Place and route, where that part of the flow is present
 -include tools/pnr.mk
+
+# Functional ECO
+# Synthesis of the patched copy, run from the copy's root with the released script
+# $(call synth_run_in,SOURCE_DIR,LEVEL,PACKAGE,OUT_DIR)
+synth_run_in = cd $(1) && $(SYNTH) $(CURDIR)/$(SYNTH_SCRIPT) $(2) $(3) $(abspath $(4)) $(SYNTH_THREADS)
+# The registers whose next state the patch changes, from the equivalence of the released and the
+# patched synthesis. Every difference is reported, so that the list is whole.
+EQUIV_ALL_DIFFERENCES := "max_reported_differences: 1000000"
+ECO_CHANGED_SCRIPT := tools/eco_changed.py
+# $(call eco_changed_run,REPORT,NETLIST,PATTERN,OUT)
+eco_changed_run = $(PYTHON) $(ECO_CHANGED_SCRIPT) --report $(1) --netlist $(2) --registers '$(3)' --out $(4)
