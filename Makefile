@@ -155,6 +155,7 @@ $(eval $(call final_equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS),so
 # Place and route, from their own include
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 
 # Project checks on the final layouts
 # Every check first fails on its own bad inputs. A check that fails is a listed miss, not a
@@ -209,6 +210,31 @@ checks: checks-self-test finish-tile finish-array
 	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing TT shift | tee $(CHECK_LOGS)/view_timing_shift_TT.log)
 	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF shift | tee $(CHECK_LOGS)/view_timing_shift_FF.log)
 
+# Project checks on the ECO'd array
+# The top's released layout with the ECO tile's netlist, parasitics and views: flat timing in
+# both modes, skew, the tile-to-tile wires and the views against flat timing.
+ECO_CHECK_LOGS := $(BUILD)/checks/eco_logs
+ECO_TIMER_ENV := TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(ECO_TILE_PNR)/final.v TILE_SPEF=$(ECO_TILE_PNR)/final.spef \
+	TILE_VIEWS=$(ECO_TILE_VIEWS)
+
+.PHONY: checks-eco
+checks-eco: checks-self-test eco-self-test eco
+	@mkdir -p $(ECO_CHECK_LOGS)
+	$(call own_check,tile_wires,python3 checks/tile_wires.py --array $(ARRAY_PNR)/final.def --tile-lef $(ECO_TILE_VIEWS)/sod_tile.lef \
+	  --tile-def $(ECO_TILE_PNR)/final.def | tee $(ECO_CHECK_LOGS)/tile_wires.log)
+	$(call own_check,flat_timing,$(ECO_TIMER_ENV) bash checks/timing.sh flat_timing SS func | tee $(ECO_CHECK_LOGS)/flat_timing_func_SS.log)
+	$(call own_check,flat_timing,$(ECO_TIMER_ENV) bash checks/timing.sh flat_timing FF func | tee $(ECO_CHECK_LOGS)/flat_timing_func_FF.log)
+	$(call own_check,flat_timing,$(ECO_TIMER_ENV) bash checks/timing.sh flat_timing SS shift | tee $(ECO_CHECK_LOGS)/flat_timing_shift_SS.log)
+	$(call own_check,flat_timing,$(ECO_TIMER_ENV) bash checks/timing.sh flat_timing FF shift | tee $(ECO_CHECK_LOGS)/flat_timing_shift_FF.log)
+	$(call own_check,clock_skew,$(ECO_TIMER_ENV) bash checks/timing.sh clock_skew SS | tee $(ECO_CHECK_LOGS)/clock_skew_SS.log)
+	$(call own_check,clock_skew,$(ECO_TIMER_ENV) bash checks/timing.sh clock_skew FF | tee $(ECO_CHECK_LOGS)/clock_skew_FF.log)
+	$(call own_check,view_timing,$(ECO_TIMER_ENV) bash checks/timing.sh view_timing SS func | tee $(ECO_CHECK_LOGS)/view_timing_func_SS.log)
+	$(call own_check,view_timing,$(ECO_TIMER_ENV) bash checks/timing.sh view_timing TT func | tee $(ECO_CHECK_LOGS)/view_timing_func_TT.log)
+	$(call own_check,view_timing,$(ECO_TIMER_ENV) bash checks/timing.sh view_timing FF func | tee $(ECO_CHECK_LOGS)/view_timing_func_FF.log)
+	$(call own_check,view_timing,$(ECO_TIMER_ENV) bash checks/timing.sh view_timing SS shift | tee $(ECO_CHECK_LOGS)/view_timing_shift_SS.log)
+	$(call own_check,view_timing,$(ECO_TIMER_ENV) bash checks/timing.sh view_timing TT shift | tee $(ECO_CHECK_LOGS)/view_timing_shift_TT.log)
+	$(call own_check,view_timing,$(ECO_TIMER_ENV) bash checks/timing.sh view_timing FF shift | tee $(ECO_CHECK_LOGS)/view_timing_shift_FF.log)
+
 # Sign-off
 # Every level from a clean checkout to GDS, the project checks, then the sign-off command on the
 # tile and the top, one at a time. The top's run reads the tile's report when it starts, for
@@ -218,39 +244,37 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-tile signoff-array
+.PHONY: signoff signoff-tile signoff-array signoff-tile-eco signoff-array-eco
 signoff: checks
 	$(MAKE) equiv-final-self-test equiv-final
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-array
+	$(MAKE) checks-eco
+	$(MAKE) signoff-tile-eco
+	$(MAKE) signoff-array-eco
 signoff-tile: finish-tile
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_tile
 signoff-array: finish-array
 	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_array
+signoff-tile-eco: eco-tile
+	$(SIGNOFF) run signoff/sod_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_tile_eco
+signoff-array-eco: eco-array
+	$(SIGNOFF) run signoff/sod_array_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_array_eco
 
 # Hand-off views
 # The top's GDS holds the tiles. The tile goes with its abstract and a timing view per corner,
 # and each level with its netlist, parasitics and constraints by mode. A copy is given as
-# FOLDER/NAME=SOURCE, for the copy and for the manifest.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_LOGS := $(HANDOFF)/logs
-HANDOFF_COPIES := sod_array/sod_array.gds=$(ARRAY_PNR)/final.gds sod_array/sod_array.v=$(ARRAY_PNR)/final.v \
-	sod_array/sod_array.spef=$(ARRAY_PNR)/final.spef \
-	sod_tile/sod_tile.gds=$(TILE_PNR)/final.gds sod_tile/sod_tile.v=$(TILE_PNR)/final.v \
-	sod_tile/sod_tile.spef=$(TILE_PNR)/final.spef \
-	$(foreach view,$(TILE_FINAL_VIEW_FILES),sod_tile/$(notdir $(view))=$(view)) \
-	$(foreach level,sod_tile sod_array,$(foreach mode,func shift,$(level)/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc))
-HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(copy))))
-HANDOFF_REPORTS := $(foreach level,sod_tile sod_array,$(level)=$(SIGNOFF_OUT)/$(level)/report.json)
+# FOLDER/NAME=SOURCE, for the copy and for the manifest. Release 1.1 hands off the ECO's tile
+# with the top's released layout, and release 1.0's views stay available.
 # The GDS read-back imports klayout, which the EDA Python carries
 HANDOFF_GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # A failed check does not stop the hand-off, so that every check leaves its log. The manifest
 # reads each verdict from the last line of its log and fails the target on any miss.
-# $(call handoff_check,NAME,COMMAND)
-handoff_check = $(2) 2>&1 | tee $(HANDOFF_LOGS)/$(1).log || true
+# $(call handoff_check,LOGS,NAME,COMMAND)
+handoff_check = $(3) 2>&1 | tee $(1)/$(2).log || true
 
-.PHONY: handoff handoff-self-test
+.PHONY: handoff handoff-1.0 handoff-self-test
 handoff-self-test:
 	$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash handoff/netlist_load.sh --self-test
@@ -258,22 +282,36 @@ handoff-self-test:
 	$(PYTHON) handoff/liberty_check.py --self-test
 	$(PYTHON) handoff/manifest.py --self-test
 
-handoff: handoff-self-test $(HANDOFF_FILES)
-	@for report in $(HANDOFF_REPORTS); do \
-	  test -s $${report#*=} || { echo "no sign-off report of $${report%%=*} ($${report#*=}): run make signoff first"; exit 1; }; \
+# $(call handoff_stage,TARGET,FOLDER,TILE_PNR,TILE_VIEWS,ARRAY_GDS,TILE_REPORT,ARRAY_REPORT)
+define handoff_stage
+$(1)_COPIES := sod_array/sod_array.gds=$(5) sod_array/sod_array.v=$(ARRAY_PNR)/final.v \
+	sod_array/sod_array.spef=$(ARRAY_PNR)/final.spef \
+	sod_tile/sod_tile.gds=$(3)/final.gds sod_tile/sod_tile.v=$(3)/final.v sod_tile/sod_tile.spef=$(3)/final.spef \
+	$$(foreach view,sod_tile.lef $$(foreach corner,SS TT FF,sod_tile_$$(corner).lib),sod_tile/$$(view)=$(4)/$$(view)) \
+	$$(foreach level,sod_tile sod_array,$$(foreach mode,func shift,$$(level)/$$(level).$$(mode).sdc=constraints/$$(level).$$(mode).sdc))
+$(1)_REPORTS := sod_tile=$(6) sod_array=$(7)
+$(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, ,$$(copy))))
+	@for report in $$($(1)_REPORTS); do \
+	  test -s $$$${report#*=} || { echo "no sign-off report of $$$${report%%=*} ($$$${report#*=}): run make signoff first"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sod_array $(HANDOFF)/sod_tile $(HANDOFF_LOGS)
-	@for copy in $(HANDOFF_COPIES); do cp $${copy#*=} $(HANDOFF)/$${copy%%=*} || exit 1; done
-	@echo "$(words $(HANDOFF_COPIES)) files copied into $(HANDOFF)"
-	$(call handoff_check,gds_readback,$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --gds $(HANDOFF)/sod_array/sod_array.gds \
-	  --array-def $(ARRAY_PNR)/final.def --tile-def $(TILE_PNR)/final.def)
-	$(call handoff_check,netlist_load,TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(HANDOFF)/sod_tile/sod_tile.v \
-	  ARRAY_NETLIST=$(HANDOFF)/sod_array/sod_array.v bash handoff/netlist_load.sh)
-	$(call handoff_check,lef_check,$(PYTHON) handoff/lef_check.py --lef $(HANDOFF)/sod_tile/sod_tile.lef --def $(TILE_PNR)/final.def)
-	$(call handoff_check,liberty_check,$(PYTHON) handoff/liberty_check.py --views $(HANDOFF)/sod_tile \
-	  --lef $(HANDOFF)/sod_tile/sod_tile.lef)
-	$(PYTHON) handoff/manifest.py --handoff $(HANDOFF) --logs $(HANDOFF_LOGS) --signoff-command "$(SIGNOFF)" \
-	  $(addprefix --copy ,$(HANDOFF_COPIES)) $(addprefix --report ,$(HANDOFF_REPORTS)) | tee $(HANDOFF_LOGS)/manifest.log
+	@rm -rf $(2) && mkdir -p $(2)/sod_array $(2)/sod_tile $(2)/logs
+	@for copy in $$($(1)_COPIES); do cp $$$${copy#*=} $(2)/$$$${copy%%=*} || exit 1; done
+	@echo "$$(words $$($(1)_COPIES)) files copied into $(2)"
+	$$(call handoff_check,$(2)/logs,gds_readback,$$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --gds $(2)/sod_array/sod_array.gds \
+	  --array-def $(ARRAY_PNR)/final.def --tile-def $(3)/final.def)
+	$$(call handoff_check,$(2)/logs,netlist_load,TIMER="$$(PNR_TIMER_RUN)" TILE_NETLIST=$(2)/sod_tile/sod_tile.v \
+	  ARRAY_NETLIST=$(2)/sod_array/sod_array.v bash handoff/netlist_load.sh)
+	$$(call handoff_check,$(2)/logs,lef_check,$$(PYTHON) handoff/lef_check.py --lef $(2)/sod_tile/sod_tile.lef --def $(3)/final.def)
+	$$(call handoff_check,$(2)/logs,liberty_check,$$(PYTHON) handoff/liberty_check.py --views $(2)/sod_tile \
+	  --lef $(2)/sod_tile/sod_tile.lef)
+	$$(PYTHON) handoff/manifest.py --handoff $(2) --logs $(2)/logs --signoff-command "$$(SIGNOFF)" \
+	  $$(addprefix --copy ,$$($(1)_COPIES)) $$(addprefix --report ,$$($(1)_REPORTS)) | tee $(2)/logs/manifest.log
+endef
+
+$(eval $(call handoff_stage,handoff,$(BUILD)/handoff,$(ECO_TILE_PNR),$(ECO_TILE_VIEWS),$(ECO_ARRAY)/final.gds,\
+	$(SIGNOFF_OUT)/sod_tile_eco/report.json,$(SIGNOFF_OUT)/sod_array_eco/report.json))
+$(eval $(call handoff_stage,handoff-1.0,$(BUILD)/handoff_1.0,$(TILE_PNR),$(TILE_FINAL_VIEWS),$(ARRAY_PNR)/final.gds,\
+	$(SIGNOFF_OUT)/sod_tile/report.json,$(SIGNOFF_OUT)/sod_array/report.json))
 
 # Continuous integration
 # The layout groups of the sign-off command fail on an unconstrained endpoint, a constraint

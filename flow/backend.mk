@@ -42,46 +42,59 @@ $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_final.inp
 	  $(PNR_BACKEND_RUN) -log $(2)/7_final.log $(FLOW_DIR)/$(1)/finish.tcl
 	@for file in $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef; do test -s $$$$file || { echo "no $$$$file"; exit 1; }; done
 
-# GDS with the cell layouts merged in
+endef
+
+# GDS with the cell layouts merged in: $(1) level, $(2) folder, $(3) DEF, $(4) block views,
+# $(5) block GDS
 # The run gets a copy of the technology file with full LEF paths. The original
 # names its LEFs relative to the DEF, and the GDS would lose its vias with only
 # a warning.
-$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(5)
-	sed 's#<lef-files>.*</lef-files>#$$(foreach lef,$(abspath $(KIT_LEFS) $(filter %.lef,$(5))),<lef-files>$$(lef)</lef-files>)#' $$< > $$@
-	@test $$$$(grep -o '<lef-files>' $$@ | wc -l) -eq $$(words $(KIT_LEFS) $(filter %.lef,$(5))) || { echo "LEF list not set in $$@"; rm -f $$@; exit 1; }
-$(2)/gds.inputs: $(2)/final.def $(2)/klayout.lyt $(STREAM_SCRIPT) $(KIT_GDS) $(7) FORCE
+define gds_stage
+$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(4)
+	@mkdir -p $$(@D)
+	sed 's#<lef-files>.*</lef-files>#$$(foreach lef,$(abspath $(KIT_LEFS) $(filter %.lef,$(4))),<lef-files>$$(lef)</lef-files>)#' $$< > $$@
+	@test $$$$(grep -o '<lef-files>' $$@ | wc -l) -eq $$(words $(KIT_LEFS) $(filter %.lef,$(4))) || { echo "LEF list not set in $$@"; rm -f $$@; exit 1; }
+$(2)/gds.inputs: $(3) $(2)/klayout.lyt $(STREAM_SCRIPT) $(KIT_GDS) $(5) FORCE
 	$$(write_stamp)
 $(2)/final.gds: $(2)/gds.inputs
 	rm -f $$@
-	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$(KIT_GDS) $(7)" \
+	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(3) -rd in_files="$(KIT_GDS) $(5)" \
 	  -rd seal_file= -rd tech_file=$(2)/klayout.lyt -rd layer_map= -rd out_file=$$@ \
 	  -r $(STREAM_SCRIPT) > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
 	@! grep -E '^\[ERROR\]|Warning: .*(not found|LEF)' $(2)/gds.log
 	@test -s $$@
 endef
 
-$(eval $(call backend_stages,sod_tile,$(TILE_PNR),$(TILE_NETLIST),$(TILE_PNR)/sod_tile.sdc,,,))
+$(eval $(call backend_stages,sod_tile,$(TILE_PNR),$(TILE_NETLIST),$(TILE_PNR)/sod_tile.sdc,,))
+$(eval $(call gds_stage,sod_tile,$(TILE_PNR),$(TILE_PNR)/final.def,,))
 
-# Tile views for the top from the final layout, one session a corner
-$(TILE_FINAL_VIEWS)/sod_tile.sdc: $(TILE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	@! grep -q 'set_driving_cell' $@
-$(TILE_FINAL_VIEWS)/views.inputs: $(TILE_PNR)/7_final.odb $(TILE_FINAL_VIEWS)/sod_tile.sdc $(COMMON_SCRIPTS) \
+# Tile views for the top from a final layout, one session a corner: $(1) results, $(2) views,
+# $(3) netlist
+define tile_views_stage
+$(2)/sod_tile.sdc: $(TILE_SDC)
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	@! grep -q 'set_driving_cell' $$@
+$(2)/views.inputs: $(1)/7_final.odb $(2)/sod_tile.sdc $(COMMON_SCRIPTS) \
 	$(FLOW_DIR)/sod_tile/settings.tcl $(FLOW_DIR)/sod_tile/finish.tcl FORCE
-	$(write_stamp)
-$(TILE_FINAL_VIEW_FILES) &: $(TILE_FINAL_VIEWS)/views.inputs
+	$$(write_stamp)
+$(2)/sod_tile.lef $(foreach corner,SS TT FF,$(2)/sod_tile_$(corner).lib) &: $(2)/views.inputs
 	for corner in SS TT FF; do \
-	  env LEVEL=sod_tile RESULTS=$(TILE_PNR) VIEWS=$(TILE_FINAL_VIEWS) NETLIST=$(TILE_NETLIST) CORNER=$$corner \
-	    SDC=$(TILE_FINAL_VIEWS)/sod_tile.sdc $(PNR_BACKEND_RUN) -log $(TILE_FINAL_VIEWS)/views_$$corner.log \
+	  env LEVEL=sod_tile RESULTS=$(1) VIEWS=$(2) NETLIST=$(3) CORNER=$$$$corner \
+	    SDC=$(2)/sod_tile.sdc $(PNR_BACKEND_RUN) -log $(2)/views_$$$$corner.log \
 	    $(FLOW_DIR)/sod_tile/finish.tcl || exit 1; \
 	done
-	@for view in $(TILE_FINAL_VIEW_FILES); do test -s $$view || { echo "no $$view"; exit 1; }; done
+	@for view in $(2)/sod_tile.lef $(foreach corner,SS TT FF,$(2)/sod_tile_$(corner).lib); do \
+	  test -s $$$$view || { echo "no $$$$view"; exit 1; }; done
+endef
+
+$(eval $(call tile_views_stage,$(TILE_PNR),$(TILE_FINAL_VIEWS),$(TILE_NETLIST)))
 
 # Top backend on the tile's final views and GDS
 ARRAY_BACKEND_ENV := BLOCK_LEFS=$(TILE_FINAL_VIEWS)/sod_tile.lef BLOCK_VIEWS=$(TILE_FINAL_VIEWS)
 
-$(eval $(call backend_stages,sod_array,$(ARRAY_PNR),$(ARRAY_NETLIST),$(ARRAY_PNR)/sod_array.sdc,$(TILE_FINAL_VIEW_FILES),$(ARRAY_BACKEND_ENV),$(TILE_PNR)/final.gds))
+$(eval $(call backend_stages,sod_array,$(ARRAY_PNR),$(ARRAY_NETLIST),$(ARRAY_PNR)/sod_array.sdc,$(TILE_FINAL_VIEW_FILES),$(ARRAY_BACKEND_ENV)))
+$(eval $(call gds_stage,sod_array,$(ARRAY_PNR),$(ARRAY_PNR)/final.def,$(TILE_FINAL_VIEW_FILES),$(TILE_PNR)/final.gds))
 
 cts-tile: $(TILE_PNR)/5_cts.odb
 route-tile: $(TILE_PNR)/6_route.odb
