@@ -320,7 +320,7 @@ $(eval $(call handoff_stage,handoff-1.0,$(BUILD)/handoff_1.0,$(TILE_PNR),$(TILE_
 LAYOUT_GROUPS := placement,macros,grid,routing,parasitics,corners,slack,clocks,constrained,sdc,exceptions,electrical
 
 .PHONY: ci ci-model ci-function ci-function-tile ci-function-array ci-flow ci-layout ci-layout-tile \
-	ci-layout-array ci-early
+	ci-layout-array ci-layout-eco ci-early
 # The function checks of both levels run beside the flow. Their bench builds hold one core
 # each for minutes, so the tile's checks get 3 cores and the array's mutant runs 7, next to
 # the router's 8. The layout groups of both levels and the early groups then run together,
@@ -330,7 +330,7 @@ CI_ARRAY_CORES ?= $(SIGNOFF_CORES)
 
 ci: ci-model
 	$(MAKE) -j3 --output-sync=target ci-function-tile ci-function-array ci-flow CI_TILE_CORES=3 CI_ARRAY_CORES=7
-	$(MAKE) -j3 --output-sync=target ci-layout-tile ci-layout-array ci-early SIGNOFF_CORES=5
+	$(MAKE) -j4 --output-sync=target ci-layout-tile ci-layout-array ci-layout-eco ci-early SIGNOFF_CORES=4
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -352,6 +352,7 @@ ci-flow:
 	$(MAKE) -j1 route finish-tile finish-array
 	$(MAKE) -j1 equiv-final-self-test equiv-final
 	$(MAKE) -j1 checks
+	$(MAKE) -j1 eco-self-test eco
 
 ci-layout: ci-layout-tile ci-layout-array
 
@@ -361,8 +362,14 @@ ci-layout-tile:
 ci-layout-array:
 	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_array_layout
 
+# The ECO's layout groups, on the ECO tile and the top with its views
+ci-layout-eco:
+	$(SIGNOFF) run signoff/sod_tile_eco.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS),frozen --out $(BUILD)/signoff/ci_tile_eco_layout
+	$(SIGNOFF) run signoff/sod_array_eco.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS),frozen --out $(BUILD)/signoff/ci_array_eco_layout
+
 ci-early:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early
 	$(SIGNOFF) run signoff/sod_array.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_array/pnr/4_place.def --out $(BUILD)/signoff/ci_array_early
+	$(SIGNOFF) run signoff/sod_tile_eco.toml -j $(SIGNOFF_CORES) --early $(ECO_TILE_PNR)/final.def --out $(BUILD)/signoff/ci_tile_eco_early
 
 FORCE:
