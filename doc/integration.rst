@@ -7,7 +7,8 @@ west edge and the inner FEC decoder on its east edge, takes 32 samples and
 gives 64 LLRs per ``clk`` cycle, and is configured over a register port at
 its north edge. The ports and registers are in doc/interface.rst. The figures below
 come from the sign-off of release 1.0 (runs/release_1.rst) and from the
-flat checks of its layouts (runs/tile_boundary_1.rst).
+flat checks of its layouts (runs/tile_boundary_1.rst). Release 1.1 changes
+only the rounding of the LLRs (see LLRs for the FEC decoder).
 
 Lane division
 -------------
@@ -38,6 +39,33 @@ of those guard words.
 Inside a segment the words must follow each other with at most 8 idle cycles
 between, or the next word's head is not used and the word before the gap
 decodes without it. We recommend sending a segment without gaps.
+
+LLRs for the FEC decoder
+------------------------
+
+Each LLR is half the difference of two path-metric minimums, saturated to -32
+to 31, and a positive LLR means that the bit is more likely 0. Release 1.0
+rounds the half toward minus infinity and release 1.1 toward zero. The
+specification gives the arithmetic and a worked example.
+
+With release 1.1 the decoder sees three differences for the same input words:
+
+* Magnitudes are symmetric. A difference and its negative give LLRs of equal
+  magnitude and opposite sign, except at -32, which still has no positive
+  twin.
+* Where the difference is negative and odd, the LLR is one LSB weaker than in
+  release 1.0 (a difference of -3 gives -1 instead of -2, and -1 gives 0
+  instead of -1). Release 1.0 leaned half an LSB toward bit value 1 on those
+  LLRs, so a decoder whose scaling or offset was tuned on release 1.0 should
+  be checked again.
+* The histogram counts the LLRs that leave the block, so every moved LLR is
+  counted one bin lower. Bin 31 keeps the LLRs that move from -32 to -31.
+
+On the workload, 3,524 of its 38,400 LLRs (9.2%) move. The LLRs at -32 drop
+from 12,234 to 11,858 and those at 0 rise from 94 to 106, while the 13,352 at
+31 stay. The mean LLR moves from -0.393 to -0.302. The ``ID`` register reads
+the same in both releases, so the decoder's settings must follow the release
+of the netlist that the chip is built with.
 
 Clocks
 ------

@@ -124,6 +124,38 @@ specification gives the arithmetic. An instance decodes a lane correctly
 only if it is given contiguous segments of lane words with one guard word at
 each end, whose LLRs are discarded.
 
+LLR rounding
+~~~~~~~~~~~~
+
+Each LLR is half the difference *d* of two path-metric minimums, saturated to
+-32 to 31. Release 1.0 rounds the half toward minus infinity and release 1.1
+toward zero, and nothing else at the ports differs between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *d*
+     - LLR, release 1.0
+     - LLR, release 1.1
+   * - 3
+     - 1
+     - 1
+   * - -3
+     - -2
+     - -1
+   * - -63
+     - -32
+     - -31
+   * - -65
+     - -32 (saturated)
+     - -32 (saturated)
+
+For the same input words, a field of ``out_llr`` differs between the releases
+only where *d* is negative, odd and at least -63, and it is then one higher
+in release 1.1. ``out_valid``, the latency and every other field are the same.
+The histogram bins count the LLRs that leave the east port, so they follow the
+release. ``ID`` reads the same in both releases.
+
 Register port
 -------------
 

@@ -140,9 +140,50 @@ as signed 8-bit, which is exact since the spread is below 128). Each of the 16
 branches gives ``S(p, s) = a(p) + g_j(p, s) + b(s)`` (10 bits signed). The LLR
 of a bit is the minimum of *S* over the branches whose symbol *s* has that bit
 at 1, minus the minimum over those with the bit at 0. The MSB is 1 for
-symbols 2 and 3, the LSB for symbols 1 and 2. The difference is halved by an
-arithmetic shift right, which rounds toward minus infinity, and saturated to
--32 to 31.
+symbols 2 and 3, the LSB for symbols 1 and 2. The difference *d* is halved
+and saturated to -32 to 31.
+
+The requirement that *d* be halved with truncation allows either rounding, so
+this specification fixes one for each release. Release 1.0 halves *d* by an
+arithmetic shift right, which rounds toward minus infinity. Release 1.1 rounds
+toward zero, so that *d* and -*d* give LLRs of equal magnitude wherever
+neither saturates. Its RTL adds the sign bit of *d* before the same shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *d*
+     - release 1.0
+     - release 1.1
+   * - 3
+     - 1
+     - 1
+   * - -3
+     - -2
+     - -1
+   * - -1
+     - -1
+     - 0
+   * - 36 and -36
+     - 18 and -18
+     - 18 and -18
+   * - -63
+     - -32
+     - -31
+   * - 64 and -64
+     - 31 (saturated) and -32
+     - 31 (saturated) and -32
+   * - -65
+     - -32 (saturated)
+     - -32 (saturated)
+
+The two releases therefore differ only where *d* is negative, odd and at
+least -63. There the LLR of release 1.1 is exactly one above that of release
+1.0, and everything else on the east port (``out_valid``, the other fields,
+the latency and the word order) is the same. An LLR of 0 now also comes from
+*d* = -1, and -32 is reached only from *d* = -64 and below. The histogram
+counts the LLRs as they leave, so each moved LLR lands one bin lower, except
+that -32 and -31 both fall in bin 31.
 
 Word flow
 ---------
@@ -818,3 +859,11 @@ change since, the level-table update bus (commit d1e61fa), which was reviewed
 separately (doc/design_review.rst, rows 12 to 18). The tile keeps its frozen
 outline, and the die is now 542.16 x 194.40 um. A later change to the RTL
 needs a reason from a report, a review or a failing test.
+
+Release 1.1 changes only the rounding of the halved LLR difference (see LLRs)
+and is made as an ECO on the layout of release 1.0. Its change to
+``sod_llr_unit``, the model and the model's tests is kept in
+``eco/llr_rounding.patch``, which the build applies to a copy of the tree, so
+``rtl/`` and the committed cases stay at release 1.0. The cases of release
+1.1 are generated in that copy. Ports, pins, latency, throughput, the register
+map and the histogram's logic are unchanged.
