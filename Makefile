@@ -171,6 +171,7 @@ checks-self-test:
 	python3 checks/vt_share.py --self-test
 	python3 checks/hold_buffers.py --self-test
 	python3 checks/cell_census.py --self-test
+	python3 checks/top_unchanged.py --self-test
 	python3 checks/clock_gating.py --self-test
 	python3 checks/scan_chains.py --self-test
 	python3 checks/tile_wires.py --self-test
@@ -211,8 +212,9 @@ checks: checks-self-test finish-tile finish-array
 	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF shift | tee $(CHECK_LOGS)/view_timing_shift_FF.log)
 
 # Project checks on the ECO'd array
-# The top's released layout with the ECO tile's netlist, parasitics and views: flat timing in
-# both modes, skew, the tile-to-tile wires and the views against flat timing.
+# The top's released layout with the ECO tile's netlist, parasitics and views: the top's own
+# files as release 1.0's sign-off judged them, flat timing in both modes, skew, the tile-to-tile
+# wires and the views against flat timing.
 ECO_CHECK_LOGS := $(BUILD)/checks/eco_logs
 ECO_TIMER_ENV := TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(ECO_TILE_PNR)/final.v TILE_SPEF=$(ECO_TILE_PNR)/final.spef \
 	TILE_VIEWS=$(ECO_TILE_VIEWS)
@@ -220,6 +222,9 @@ ECO_TIMER_ENV := TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(ECO_TILE_PNR)/final.v T
 .PHONY: checks-eco
 checks-eco: checks-self-test eco-self-test eco
 	@mkdir -p $(ECO_CHECK_LOGS)
+	$(call own_check,top_unchanged,python3 checks/top_unchanged.py --report $(SIGNOFF_OUT)/sod_array/report.json \
+	  $(ARRAY_PNR)/final.def $(ARRAY_SYNTH)/sod_array.v | tee $(ECO_CHECK_LOGS)/top_unchanged.log)
+	cmp $(ARRAY_SYNTH)/sod_array.v $(ECO_ARRAY_SYNTH)/sod_array.v
 	$(call own_check,tile_wires,python3 checks/tile_wires.py --array $(ARRAY_PNR)/final.def --tile-lef $(ECO_TILE_VIEWS)/sod_tile.lef \
 	  --tile-def $(ECO_TILE_PNR)/final.def | tee $(ECO_CHECK_LOGS)/tile_wires.log)
 	$(call own_check,flat_timing,$(ECO_TIMER_ENV) bash checks/timing.sh flat_timing SS func | tee $(ECO_CHECK_LOGS)/flat_timing_func_SS.log)

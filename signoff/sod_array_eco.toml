@@ -15,7 +15,7 @@ report = "build/signoff/sod_tile_eco/report.json"
 
 # The top's own layout is the released one, and only the tile's views and GDS are new.
 [frozen]
-start = "build/sod_array/pnr/final.def"
+start = "build/sod_array/pnr/7_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
