@@ -46,3 +46,4 @@ tile_route_5,2026-12-23,27b5b1c,sod_tile,final,0.0,0.0,4.7,0,0,3663.1,66.8,
 array_route_5,2026-12-23,27b5b1c,sod_array,final,0.0,0.0,6.6,0,0,2890.8,67.7,
 tile_route_6,2026-12-24,cafd076,sod_tile,final,0.0,0.0,5.8,0,0,3660.1,66.7,
 array_route_6,2026-12-24,cafd076,sod_array,final,0.0,0.0,5.9,0,0,2805.8,65.8,
+eco_llr_rounding_1,2026-12-24,b390069,sod_tile,eco,0.0,0.0,5.6,0,0,3614.1,66.8,

@@ -17,7 +17,9 @@ updates each tile's copy of it, and an LLR-magnitude histogram. It has about
 Release 1.0 is commit ba4d4af, tagged `v1.0`. In a fresh clone of it,
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=14` gave SIGNOFF PASS
 with the release bars for `sod_tile` (28 checks) and for `sod_array`
-(30 checks) in 62 minutes, and `make handoff` then built and checked the
+(30 checks) in 62 minutes on this machine's 15 cores (a run on another
+15-core machine took 97, so the time is not stable from machine to machine),
+and `make handoff` then built and checked the
 hand-off views with a manifest that ends in PASS (runs/release_1.rst). The design is signed off, and
 signoff/pending is empty. The views are the array GDS with the 16 tiles
 merged in, the netlists of the top and the tile, the SPEF of both levels,
@@ -26,6 +28,44 @@ at SS, TT and FF. doc/integration.rst tells chip integration how to use them.
 Commits after ba4d4af leave the design and its layouts as they are. They
 change only the README, doc/, runs/, the project checks (checks/ and their
 lines in the Makefile) and the script of the README picture.
+
+## Release 1.1 (in progress)
+
+Release 1.1 rounds the halved LLR toward zero, so that a difference and its
+negative give LLRs of equal magnitude (doc/specification.rst, LLRs). It is
+made as an ECO on release 1.0's routed tile, and the top keeps its own
+layout and takes the new tile's views and GDS. The RTL, model and test
+changes are `eco/llr_rounding.patch`, which the build applies to a copy
+(`build/eco/src`), so `rtl/` and the release 1.0 databases stay as they are.
+`make eco` runs the ECO stage (flow/sod_tile/eco.tcl): it replaces the cones
+of the 384 registers whose next state changes, removes the gates they leave
+dead, places the new cells in free sites, repairs only new cells, routes
+incrementally and writes the tile's GDS, SPEF, LEF and Liberty.
+
+| figure | release 1.0 | ECO (commit b390069) |
+|---|---|---|
+| tile setup at SS / hold at FF | +56.7 / +5.7 ps | +56.3 / +5.6 ps |
+| cells added / removed / moved | | 212 (goal at most 226) / 169 (at most 182) / 0 |
+| nets rerouted | | 562 (goal at most 708) |
+| tile power at TT | 5.30 mW | 5.31 mW |
+| ports, pins, outline, clock tree | | unchanged (frozen check) |
+
+At the ports, only LLRs whose difference is negative, odd and at least -63
+change, each by one toward zero; the histogram counts the new LLRs. The
+ECO tile's sign-off (`signoff/sod_tile_eco.toml`) passed every check but
+the record, which needs a `--record` run of the ECO levels
+(runs/eco_llr_rounding_1.rst). Not yet run: the record of both ECO levels, a
+fresh-clone `make signoff` of all four levels, the ECO's hand-off, and the
+count of the LLRs that the released bench sees moved on the ECO netlist.
+Release 1.1 is therefore not signed off and not tagged.
+
+The top's ECO configuration (`signoff/sod_array_eco.toml`) has a frozen
+table, but the sign-off command refuses it, because the top's layout is the
+released one byte for byte and the command will not compare a layout with
+itself. signoff/pending lists that as a fault of the command, and
+`make checks-eco` stands in with checks/top_unchanged.py, which holds the
+top's DEF and synthesized netlist to the checksums that release 1.0's array
+sign-off judged.
 
 ## Targets and results
 
@@ -75,8 +115,8 @@ and skew across the array, both tile-boundary results
 views with their checks and manifest, and the integration notes. The last
 layout change keeps every edge pin inside its die and the tile's supply
 pins on M6 alone, both found by the hand-off checks. The top's IR drop is
-now judged from a bump model rather than from whole M9 straps. signoff/pending
-is empty.
+now judged from a bump model rather than from whole M9 straps. For release
+1.0, signoff/pending is empty; its one row is the ECO top's frozen check.
 
 Known weaknesses:
 
@@ -115,8 +155,9 @@ on the final layouts (`make checks`); sign-off's layout and timing groups on
 both routed levels, which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply, an unrouted net or
 negative slack that signoff/pending does not list; and early sign-off on
-each placed level. The function checks run beside the flow, and the layout
-and early groups beside each other. It took 25 minutes in a clean clone of
+each placed level; and the ECO stage with the layout, frozen and early
+groups of the ECO levels. The function checks run beside the flow, and the
+layout and early groups beside each other. It took 25 minutes in a clean clone of
 commit eb00090, with an empty HOME.
 
 Other targets:
@@ -124,13 +165,18 @@ Other targets:
 - `make route finish-tile finish-array` builds both levels to GDS and SPEF;
 - `make checks` runs the project checks, each after its self-test (7
   minutes);
+- `make eco` builds the ECO tile and the top's GDS with it, and
+  `make checks-eco` runs flat timing, skew, the tile-to-tile wires and the
+  view comparison on the ECO'd array;
 - `make signoff` builds everything, runs the checks, then the full sign-off
-  command on the tile and then on the top (62 minutes in a fresh clone
-  with `SIGNOFF_CORES=14`); `SIGNOFF_FLAGS=--release` applies the release
+  command on the tile and then on the top, then the same for the ECO levels
+  (release 1.0's part took 62 minutes in a fresh clone on 15 cores with
+  `SIGNOFF_CORES=14`); `SIGNOFF_FLAGS=--release` applies the release
   bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its
   own;
-- `make handoff` copies the views of the last sign-off into `build/handoff/`,
-  checks them and writes `build/handoff/MANIFEST` (handoff/README.rst);
+- `make handoff` copies the ECO's views of the last sign-off into
+  `build/handoff/`, checks them and writes `build/handoff/MANIFEST`
+  (handoff/README.rst); `make handoff-1.0` does the same for release 1.0;
 - `make picture` draws the placed levels and the routed array;
 - `checks/mutant_proofs/run.sh` proves surviving mutants of the array's
   draw equal to the RTL at every output (`--self-test` shows that the proofs
@@ -156,6 +202,7 @@ The project needs these installed tools:
 | model/ | the bit-exact Python model and the generator of tests/cases/ |
 | constraints/ | SDCs of both levels in the func and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts, the bump model |
+| eco/ | the patch of release 1.1's functional change |
 | tools/ | everything that names the team's tools |
 | checks/ | the project's own checks beyond sign-off |
 | handoff/ | the checks of the hand-off views and the manifest |
