@@ -104,6 +104,31 @@ rest on random cycles). The bench passes on the patched RTL and in gatesim on
 both netlists from random starts. The mutant draw leaves the same four
 survivors as release 1.0 (15, 26, 96, 107).
 
+The change reaches the layout
+-----------------------------
+
+``eco/moved_llrs.sh build/eco/sod_tile/pnr/final.v`` runs the released
+testbench, with the released cases, on the array RTL whose 16 tiles are the
+ECO's routed netlist. Under ``+llr_misses`` the testbench does not stop at a
+mismatch but lists every differing 6-bit field, and ``eco/moved_llrs.py``
+compares that list with the fields that the released and the patched model
+give differently on the same cases. They are equal, field by field::
+
+    workload       3524 fields moved
+    gaps            910
+    saturate        345
+    levels         1324
+    equal_taps     2672
+    segments       1356
+    total         10131 fields moved, 10131 listed
+    moved LLRs: PASS
+
+On the released synthesized tile netlist the same runs list no field and the script
+fails, as it must. The ``ties`` run shifts the scan chains and was run on RTL
+only, where 117 fields move and are listed. The runs that switch tables
+(``levelchange`` and the reset runs) are not compared field by field, since
+the testbench chooses which of their words it checks.
+
 Not run or open
 ---------------
 
@@ -111,4 +136,3 @@ Not run or open
   ``make signoff`` of all four levels.
 - The top's ECO sign-off was started on this build and is reported in its own
   record when it ends.
-- The count of the LLRs that the released bench sees moved on the ECO netlist.

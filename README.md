@@ -55,8 +55,10 @@ change, each by one toward zero; the histogram counts the new LLRs. The
 ECO tile's sign-off (`signoff/sod_tile_eco.toml`) passed every check but
 the record, which needs a `--record` run of the ECO levels
 (runs/eco_llr_rounding_1.rst). Not yet run: the record of both ECO levels, a
-fresh-clone `make signoff` of all four levels, the ECO's hand-off, and the
-count of the LLRs that the released bench sees moved on the ECO netlist.
+fresh-clone `make signoff` of all four levels and the ECO's hand-off. The
+released testbench, run on the array with the ECO's routed tile netlist,
+lists exactly the 10,131 LLR fields that the two models give differently on
+its cases (eco/moved_llrs.sh), so the change reached the layout.
 Release 1.1 is therefore not signed off and not tagged.
 
 The top's ECO configuration (`signoff/sod_array_eco.toml`) has a frozen
