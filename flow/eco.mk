@@ -107,3 +107,9 @@ eco-self-test:
 	$(PYTHON) tools/eco_changed.py --self-test
 	$(PYTHON) $(FLOW_DIR)/sod_tile/eco_cones.py --self-test
 	$(PYTHON) $(FLOW_DIR)/sod_tile/eco_frozen.py --self-test
+
+# The released testbench on the array with the ECO's routed tile, which must list exactly the
+# LLR fields that the patched model moves
+.PHONY: eco-moved-llrs
+eco-moved-llrs: $(ECO_TILE_PNR)/final.v
+	MOVED_LLRS_DIR=$(CURDIR)/$(ECO)/moved_llrs bash eco/moved_llrs.sh $<

@@ -273,6 +273,22 @@ module sod_array_tb;
     return "no difference";
   endfunction
 
+  // LLR misses
+  // Under +llr_misses a word that differs does not end the run. Each differing
+  // 6-bit field is listed, and the run fails at its end with the count.
+  bit llr_misses;
+  int llr_miss_count = 0;
+
+  function automatic void list_llr_misses(int index, logic [383:0] got, logic [383:0] expected);
+    for (int f = 0; f < 64; f++) begin
+      if (got[6*f +: 6] !== expected[6*f +: 6]) begin
+        $display("LLR MISS %s word %0d field %0d got %0d expected %0d", case_name, index, f,
+                 $signed(got[6*f +: 6]), $signed(expected[6*f +: 6]));
+        llr_miss_count++;
+      end
+    end
+  endfunction
+
   function automatic void take_output(int exit_at, logic valid, logic [383:0] llr);
     flight_t      word;
     int           latency;
@@ -328,6 +344,12 @@ module sod_array_tb;
       skipped_words++;
     end else begin
       expected = (use_table == 0) ? out_a[word.index] : out_b[word.index];
+      if (llr !== expected && llr_misses) begin
+        list_llr_misses(word.index, llr, expected);
+
+        // The histogram is then checked against the word as it left.
+        expected = llr;
+      end
       if (llr !== expected) begin
         fail($sformatf("%s word %0d (table %s) mismatch at edge %0d: %s", case_name, word.index,
                        (use_table == 0) ? "A" : "B", exit_at, first_difference(llr, expected)));
@@ -1891,6 +1913,7 @@ module sod_array_tb;
     clk_period_ns = 0.952;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    llr_misses = $test$plusargs("llr_misses");
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk_high_ns = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
@@ -1949,6 +1972,7 @@ module sod_array_tb;
     endcase
 
     repeat (4) clk_step();
+    if (llr_miss_count > 0) fail($sformatf("%0d LLR fields differ", llr_miss_count));
     if (!failed) $display("BENCH PASS");
     $finish;
   end
