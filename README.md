@@ -159,8 +159,12 @@ constraint, an illegal macro, an unconnected supply, an unrouted net or
 negative slack that signoff/pending does not list; and early sign-off on
 each placed level; and the ECO stage with the layout, frozen and early
 groups of the ECO levels. The function checks run beside the flow, and the
-layout and early groups beside each other. It took 25 minutes in a clean clone of
-commit eb00090, with an empty HOME.
+layout and early groups beside each other. In a clean clone of commit
+e65d110 with an empty HOME it took 39 minutes with other sign-off runs
+beside it on the machine's 15 cores (25 minutes alone before the ECO's
+groups were added, commit eb00090). That run failed only on the ECO top's
+frozen check, which signoff/pending now lists; the ECO layout groups then
+passed on their own in the same clone.
 
 Other targets:
 
