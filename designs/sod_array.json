@@ -65,7 +65,7 @@
       "+test=saturate",
       "+test=ties",
       "+test=levels",
-      "+test=levelchange",
+      "+test=levelchange +period_ns=0.96",
       "+test=segments",
       "+test=registers",
       "+test=histogram",

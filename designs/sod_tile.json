@@ -53,7 +53,7 @@
       "+test=gaps",
       "+test=ties",
       "+test=levels",
-      "+test=levelchange",
+      "+test=levelchange +period_ns=0.96",
       "+test=reset_min"
     ]
   },

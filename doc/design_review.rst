@@ -162,7 +162,9 @@ freeze.
      - Bench run ``+test=reset_cfg``: ``cfg_rst_n`` at 12 ns started in each
        cycle across a commit and its update, then a commit or a window start
        as the first access; words after that write's ``reg_ack`` are checked
-       on its table.
+       on its table. Every run also checks that the ``reg_ack`` of each commit
+       away from a reset rises on the ``cfg_clk`` edge that an acknowledge in
+       cycle *c* + 19 gives (run record runs/bench_review_1.rst).
    * - 13
      - A ``clk`` reset in mid-update, or just before ``reg_ack``, is followed
        by the commit again, so the first words after the reset see the

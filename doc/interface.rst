@@ -216,7 +216,8 @@ synchronizer, so a commit write takes about five ``cfg_clk`` cycles longer
 than a window start. All tiles change an entry in the same cycle. Words whose
 LLRs leave the east port before the commit's ``reg_req`` rises used the old
 table, and words sampled at the west port after its ``reg_ack`` rises use the
-new one. The words between are unspecified.
+new one. The words between are unspecified, unless the commit loads the
+table already in use, which changes no word.
 
 The shadow resets to the default table with ``cfg_rst_n``. The table in use
 and the tiles' copies reset to the default with ``rst_n``.

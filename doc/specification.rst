@@ -440,6 +440,9 @@ At the ports the rule is simple. A word whose LLRs leave the east port before
 the commit's ``reg_req`` rises used the old table, and a word sampled at the
 west port after its ``reg_ack`` rises uses the new one. The words in between,
 those in flight while the handshake and the update run, are unspecified.
+The one exception is a commit of the table already in use. Every entry is
+then rewritten with the value it holds, so every word stays exact, including
+those in flight.
 
 The update runs only inside a commit write, and that write holds the register
 port until ``reg_ack``. A second commit, a level write or a window start can

@@ -179,6 +179,28 @@ def case_saturate():
     return {"tables": {"": table}, "stream": model.stream_from_gaps([0] * len(words), words)}
 
 
+class PairCompares(model.Detector):
+    """Counts symbols whose MSB-zero minimum is S(0, 0), with S(0, 1) 1 to 7 above it."""
+
+    def __init__(self, table):
+        super().__init__(table)
+        self.close = 0
+
+    def symbol_llrs(self, alpha, beta, branches):
+        a = self.normalize(alpha)
+        b = self.normalize(beta)
+        sums = [[a[p] + branches[p][s] + b[s] for s in range(model.STATES)] for p in range(model.STATES)]
+        zero = min(sums[p][s] for p in range(model.STATES) for s in range(model.STATES) if s not in model.MSB_ONES)
+        self.close += sums[0][0] == zero and 0 < sums[0][1] - sums[0][0] < 8
+        return super().symbol_llrs(alpha, beta, branches)
+
+
+def close_pair_wins(stream, table):
+    detector = PairCompares(table)
+    detector.run(stream)
+    return detector.close
+
+
 def case_ties():
     table = model.default_table()
     rng = random.Random(404)
@@ -195,10 +217,19 @@ def case_ties():
     words += [random_word(rng, halfway) for _ in range(80 - len(words) - 6)]
     words += [repeated] * 6
 
+    # Steps from a run at the lowest level to a run at the highest, through
+    # one sample 8 above entry 12, at every position of a word. Right after
+    # the step the LLR sum of symbol 0 after 0 wins its pair compare against
+    # symbol 1 after 0 by only 4, so a wrong low bit in that compare shows.
+    low, high, edge = table[0], table[15], table[12] + 8
+    for step in range(model.SYMBOLS - 1):
+        words.append(model.pack_samples([low] * (step + 1) + [edge] + [high] * (model.SYMBOLS - step - 2)))
+
     stream = model.stream_from_gaps([0] * len(words), words)
     coverage = model.Coverage()
     outputs = model.run_stream(stream, table, coverage)
     require(coverage.equal_steps >= 500, f"only {coverage.equal_steps} steps with equal metrics")
+    require(close_pair_wins(stream, table) >= model.SYMBOLS - 1, "too few close pair compares after the steps")
     return {"tables": {"": table}, "stream": stream, "outputs": {"": outputs}}
 
 
@@ -229,7 +260,7 @@ def case_levelchange():
     table_a = model.default_table()
     table_b = model.channel_table(5, 4)
     channel = Channel(606, 2.0)
-    words = channel.words(table_a, 100) + channel.words(table_b, 100)
+    words = channel.words(table_a, 100) + channel.words(table_b, 140)
     return {"tables": {"_a": table_a, "_b": table_b},
             "stream": model.stream_from_gaps([0] * len(words), words)}
 
@@ -327,14 +358,15 @@ CASES_IN_ORDER = [
      "level, so all 16 branch metrics saturate over long runs, plus constant words"),
     ("ties", case_ties,
      "the default table with samples halfway between levels and repeated identical words, "
-     "so compares tie and state metrics become equal"),
+     "so compares tie and state metrics become equal, then 31 words that step from -27 "
+     "through 17 to 27 at each position, so an LLR minimum wins its pair compare by 4"),
     ("levels", case_levels,
      "an asymmetric table (main tap 7, post-cursor 2, inner levels moved, offset 1) and its "
      "matching channel, with a few gaps, then 1024 words at -12 back to back, whose LLRs "
      "all have magnitude 28, so bin 28 passes 65,535 counts in one window"),
     ("levelchange", case_levelchange,
-     "back to back, the first half through the channel of table A and the second half "
-     "through that of table B (main tap 5, post-cursor 4)"),
+     "back to back, 100 words through the channel of table A and then 140 through that "
+     "of table B (main tap 5, post-cursor 4)"),
     ("levelpatch", case_levelpatch,
      "the default channel, back to back, with the default table as A and as B the "
      "default table with entries 0 and 15 moved to -22 and 22"),

@@ -72,3 +72,7 @@ scheme = "qualified"
 from = ["u_histogram.bin_high_q", "u_histogram.bin_low_q"]
 to = ["u_reg_port.read_data_q"]
 reason = "the bins stop counting when the window ends and stay unchanged until the next start, and a bin read returns them only while the synchronized WINDOW_DONE is set"
+
+[[fault]]
+patch = "tests/faults/acknowledge_early.patch"
+fails = "bench"

@@ -103,6 +103,13 @@ module sod_array_tb;
   int    cfg_edges = 0;
   int    clk_resets = 0;
 
+  // commit schedule
+  real   last_reset_ns = -1000.0;
+  real   last_command_ack_ns = -1000.0;
+  int    schedule_checked = 0;
+  int    schedule_early = 0;
+  int    schedule_late = 0;
+
   always @(posedge clk) clk_edges <= clk_edges + 1;
   always @(posedge cfg_clk) cfg_edges <= cfg_edges + 1;
 
@@ -425,6 +432,7 @@ module sod_array_tb;
   // resets
   task automatic clk_reset_fall();
     rst_n = 1'b0;
+    last_reset_ns = $realtime;
     clk_in_reset = 1'b1;
     clk_fall_edge = clk_edges;
     clk_fall_ns = $realtime;
@@ -443,6 +451,7 @@ module sod_array_tb;
 
   task automatic clk_reset_rise();
     rst_n = 1'b1;
+    last_reset_ns = $realtime;
     clk_in_reset = 1'b0;
     clk_rise_edge = clk_edges;
     accept_edge = clk_edges + 5;
@@ -452,6 +461,7 @@ module sod_array_tb;
   task automatic cfg_reset_fall();
     int fall_edge;
     cfg_rst_n = 1'b0;
+    last_reset_ns = $realtime;
     cfg_in_reset = 1'b1;
     cfg_fall_edge = cfg_edges;
     fall_edge = cfg_edges;
@@ -469,6 +479,7 @@ module sod_array_tb;
   task automatic cfg_reset_rise();
     int rise_edge;
     cfg_rst_n = 1'b1;
+    last_reset_ns = $realtime;
     cfg_rise_edge = cfg_edges;
     rise_edge = cfg_edges;
     fork
@@ -600,6 +611,60 @@ module sod_array_tb;
     repeat (4) clk_step();
   endtask
 
+  // Commit schedule at the ports
+  // The crossing's acknowledge is not a port, so we check it through reg_ack.
+  // Counting from the launch edge, which the register port reaches two
+  // cfg_clk edges after reg_req rises or once the crossing is idle, the
+  // commit fires in the cycle of the second clk edge, the acknowledge rises
+  // 19 clk edges later, and reg_ack rises at the third cfg_clk edge after it,
+  // behind the two-stage synchronizer. The two clocks never share an edge,
+  // so in simulation the edge that reg_ack rises on is exact. An acknowledge
+  // one cycle early or late moves it only when a cfg_clk edge lies in that
+  // cycle, which the levelchange run makes sure of for both directions.
+  // Commits are checked in every run, and reset runs skip those with a reset
+  // within eight cfg_clk cycles of the request.
+  function automatic real clk_edge_after(real t, int count);
+    real period;
+    int  index;
+    period = clk_low_ns + clk_high_ns;
+    index = (t < clk_low_ns) ? 0 : int'($floor((t - clk_low_ns) / period + 1.0e-6)) + 1;
+    return clk_low_ns + period * real'(index + count - 1);
+  endfunction
+
+  function automatic real cfg_edge_after(real t, int count);
+    int index;
+    index = (t < CFG_PHASE_NS) ? 0 : int'($floor((t - CFG_PHASE_NS) / CFG_PERIOD_NS + 1.0e-6)) + 1;
+    return CFG_PHASE_NS + CFG_PERIOD_NS * real'(index + count - 1);
+  endfunction
+
+  // reg_ack of a commit whose request rose at request_ns, for a clk-side
+  // acknowledge in cycle c + ack_cycle
+  function automatic real commit_ack_ns(real request_ns, int ack_cycle);
+    real idle_ns;
+    real launch_ns;
+    real fire_ns;
+    idle_ns = 0.0;
+    if (last_command_ack_ns > last_reset_ns)
+      idle_ns = cfg_edge_after(clk_edge_after(last_command_ack_ns, 3), 2);
+    launch_ns = cfg_edge_after((idle_ns > cfg_edge_after(request_ns, 1)) ? idle_ns : cfg_edge_after(request_ns, 1), 1);
+    fire_ns = clk_edge_after(launch_ns, 2);
+    return cfg_edge_after(fire_ns + real'(ack_cycle) * (clk_low_ns + clk_high_ns), 3);
+  endfunction
+
+  // Commits with a reset near the handshake follow the reset rules instead.
+  function automatic void check_commit_schedule(real request_ns, real ack_ns);
+    real expected;
+    if (last_reset_ns > request_ns - 8.0 * CFG_PERIOD_NS) return;
+    expected = commit_ack_ns(request_ns, UPDATE_CYCLES);
+    if (ack_ns < expected - 0.0005 || ack_ns > expected + 0.0005)
+      fail($sformatf("commit reg_ack rose at %0.3f ns, an acknowledge in clk cycle c + %0d gives %0.3f ns (c + %0d gives %0.3f, c + %0d gives %0.3f)",
+                     ack_ns, UPDATE_CYCLES, expected, UPDATE_CYCLES - 1, commit_ack_ns(request_ns, UPDATE_CYCLES - 1),
+                     UPDATE_CYCLES + 1, commit_ack_ns(request_ns, UPDATE_CYCLES + 1)));
+    schedule_checked++;
+    if (commit_ack_ns(request_ns, UPDATE_CYCLES - 1) != expected) schedule_early++;
+    if (commit_ack_ns(request_ns, UPDATE_CYCLES + 1) != expected) schedule_late++;
+  endfunction
+
   // register master
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int ack_bound);
@@ -626,6 +691,8 @@ module sod_array_tb;
       end
     end
     rdata = cfg_cb.reg_rdata;
+    if (write && addr == ADDR_CONTROL && wdata[0]) check_commit_schedule(last_req_ns, ack_rise_ns);
+    if (write && addr == ADDR_CONTROL && wdata[1:0] != 2'b00) last_command_ack_ns = ack_rise_ns;
     if (write && rdata !== '0) fail($sformatf("reg_rdata 0x%08h on the acknowledge of a write", rdata));
     if ($isunknown(rdata)) fail($sformatf("reg_rdata unknown on the acknowledge of 0x%03h", addr));
 
@@ -940,6 +1007,9 @@ module sod_array_tb;
   task automatic test_levelchange();
     int ack_cycles;
     int ack_cfg_cycles;
+    int recommit_req_edge;
+    int recommit_ack_edge;
+    int recommit_words;
     load_case("levelchange");
     if (!has_table_b) fail("levelchange needs tables A and B");
     if (!levels_are_default(levels_a)) fail("levelchange table A is not the default table");
@@ -971,6 +1041,13 @@ module sod_array_tb;
         if (ack_cycles < UPDATE_CYCLES)
           fail($sformatf("commit reg_ack rose %0d clk cycles after reg_req, the update takes %0d",
                          ack_cycles, UPDATE_CYCLES));
+
+        // A commit of the table in use rewrites every entry with the value it
+        // holds, so the words in flight during that update must stay exact.
+        reg_command(COMMIT, 40);
+        recommit_req_edge = last_req_edge;
+        recommit_ack_edge = ack_rise_edge;
+        if (last_sent_edge <= recommit_ack_edge) fail("bench: traffic ended before the second commit landed");
       end
     join
     wait_drain();
@@ -980,6 +1057,27 @@ module sod_array_tb;
     if (checked_words[0] < 8 || checked_words[1] < 8)
       fail($sformatf("too few words checked: %0d on A, %0d on B", checked_words[0], checked_words[1]));
     note($sformatf("%0d words on table A, %0d on table B, %0d unspecified", checked_words[0], checked_words[1], skipped_words));
+
+    recommit_words = 0;
+    for (int k = 0; k < exit_count; k++) begin
+      if (exit_known[k] && exit_edge[k] > recommit_req_edge && exit_edge[k] - LATENCY < recommit_ack_edge) recommit_words++;
+    end
+    note($sformatf("second commit: request at edge %0d, acknowledge at edge %0d, %0d words in flight exact on table B",
+                   recommit_req_edge, recommit_ack_edge, recommit_words));
+    if (recommit_words < 16) fail($sformatf("only %0d words checked in flight at the second commit", recommit_words));
+
+    // Commits at stepped cfg_clk phases, so that a cfg_clk edge falls in the
+    // cycle before the acknowledge's in some and in the cycle after in others.
+    // At 0.952 ns the launch edge pins the acknowledge 0.01 to 0.96 ns before
+    // a cfg_clk edge, so an acknowledge a cycle early never moves reg_ack.
+    // This run therefore uses a clk period of 0.96 ns, which shows both.
+    for (int gap = 0; gap < 8; gap++) begin
+      cfg_wait(gap);
+      reg_command(COMMIT, 40);
+    end
+    if (schedule_early == 0 || schedule_late == 0)
+      fail($sformatf("bench: of %0d commits checked at reg_ack, %0d would show an early acknowledge and %0d a late one",
+                     schedule_checked, schedule_early, schedule_late));
   endtask
 
   // register port
@@ -1949,6 +2047,9 @@ module sod_array_tb;
     endcase
 
     repeat (4) clk_step();
+    if (schedule_checked > 0)
+      note($sformatf("commit schedule: %0d commits exact at reg_ack, %0d of them would show an acknowledge a cycle early, %0d one a cycle late",
+                     schedule_checked, schedule_early, schedule_late));
     if (!failed) $display("BENCH PASS");
     $finish;
   end

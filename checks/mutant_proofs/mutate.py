@@ -18,8 +18,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--module", required=True, help="module to copy")
     parser.add_argument("--rename", required=True, help="name of the copy")
-    parser.add_argument("--old", required=True, help="text to change, found exactly once")
-    parser.add_argument("--new", required=True, help="replacement text")
+    parser.add_argument("--old", required=True, action="append", help="text to change, found exactly once")
+    parser.add_argument("--new", required=True, action="append", help="replacement text")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -29,7 +29,10 @@ def main():
     if len(declaration.findall(text)) != 1:
         sys.exit(f"mutate: module {args.module} not declared exactly once in {args.source}")
     text = declaration.sub(f"module {args.rename}", text)
-    text = replace_once(text, args.old, args.new, "pattern")
+    if len(args.old) != len(args.new):
+        sys.exit("mutate: every --old needs one --new")
+    for old, new in zip(args.old, args.new):
+        text = replace_once(text, old, new, "pattern")
 
     with open(args.output, "w") as handle:
         handle.write(text)

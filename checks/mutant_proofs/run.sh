@@ -1,12 +1,12 @@
 #!/bin/bash
-# Sequential equivalence of the surviving mutants with the RTL, by k-induction
+# Equivalence of the surviving mutants with the RTL, by k-induction
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/checks/mutant_proofs
 work=$root/build/mutant_proofs
 limit=${PROOF_TIMEOUT:-900}
-survivors=(3 10 106 108)
+survivors=(2 3 10 106 107 108)
 self_test_mutants=(106 3)
 
 fail() {
@@ -27,11 +27,23 @@ mkdir -p "$work/rtl" || fail "cannot create $work/rtl"
 # for the proof and MODULE_observable.sv for a change at the same place that
 # does reach the outputs.
 copy() {
-  local name=$1 module=$2 file=$3 old=$4 new=$5
+  local name=$1 module=$2 file=$3
+  local changes=()
+  shift 3
+  while [ $# -ge 2 ]; do
+    changes+=(--old "$1" --new "$2")
+    shift 2
+  done
   python3 "$here/mutate.py" "$root/$file" "$work/rtl/$name.sv" \
-    --module "$module" --rename "${module}_mutant" --old "$old" --new "$new" || fail "cannot make $name"
+    --module "$module" --rename "${module}_mutant" "${changes[@]}" || fail "cannot make $name"
 }
 
+copy sod_acs_mutant sod_acs rtl/sod_acs.sv \
+  "      sum = candidate[PAIR_HIGH[pair]] - candidate[PAIR_LOW[pair]];" \
+  "      sum = (pair == 5 ? {candidate[3][METRIC_BITS-1:1], 1'b0} : candidate[PAIR_HIGH[pair]]) - candidate[PAIR_LOW[pair]];"
+copy sod_acs_observable sod_acs rtl/sod_acs.sv \
+  "      sum = candidate[PAIR_HIGH[pair]] - candidate[PAIR_LOW[pair]];" \
+  "      sum = (pair == 5 ? {candidate[3][METRIC_BITS-1:3], 3'b000} : candidate[PAIR_HIGH[pair]]) - candidate[PAIR_LOW[pair]];"
 copy sod_histogram_mutant sod_histogram rtl/sod_histogram.sv \
   $'    if (rst || start_fire) begin\n      decode_valid_q <= 1\'b0;' \
   $'    if (start_fire) begin\n      decode_valid_q <= 1\'b0;'
@@ -48,6 +60,12 @@ copy sod_command_crossing_mutant sod_command_crossing rtl/sod_command_crossing.s
 copy sod_command_crossing_observable sod_command_crossing rtl/sod_command_crossing.sv \
   $'      end else if (!acknowledge_synced) begin\n        acknowledge_void_q <= 1\'b0;' \
   $'      end else if (1\'b0) begin\n        acknowledge_void_q <= 1\'b0;'
+# A stuck net is read in two places, so mutant 107 takes two edits.
+copy sod_llr_unit_mutant sod_llr_unit rtl/sod_llr_unit.sv \
+  "    .enable     (sum_valid)," "    .enable     (1'b1)," \
+  "      llr_valid <= sum_valid;" "      llr_valid <= 1'b1;"
+copy sod_llr_unit_observable sod_llr_unit rtl/sod_llr_unit.sv \
+  "    .enable     (sum_valid)," "    .enable     (valid),"
 copy sod_reorder_mutant sod_reorder rtl/sod_reorder.sv \
   "assign write = llr_valid[OWNER] && " "assign write = (OWNER == 1 || llr_valid[OWNER]) && "
 copy sod_reorder_observable sod_reorder rtl/sod_reorder.sv \
@@ -120,7 +138,26 @@ if [ "${1:-}" = "--self-test" ]; then
       echo "self-test observable change $number: no counterexample (exit $status), WRONG"; wrong=$((wrong + 1))
     fi
   done
-  cases=$((1 + ${#self_test_mutants[@]}))
+
+  # Mutant 2's proof is one step of the compare-select, and mutant 107's
+  # observable change shows only after 16 writes and an insert, deeper than a
+  # bounded run reaches in reasonable time. Each proof itself must refuse its
+  # observable change.
+  run_tasks observable 2
+  run_tasks proof_observable 107
+  for case in "2 observable" "107 proof_observable"; do
+    read -r number task <<< "$case"
+    echo "self-test case: proof with the observable change beside mutant $number (expect no pass)"
+    read -r status seconds < <(result "$number" "$task")
+    log=$work/mutant_${number}_$task.log
+    if [ "$status" != 0 ] && grep -q 'DONE (\(FAIL\|UNKNOWN\), rc=[24])' "$log" && grep -q 'failed assertion' "$log"; then
+      echo "self-test observable change $number: proof refused in $seconds s ($(grep -o 'DONE ([A-Z]*' "$log" | tail -1 | cut -c7-)), as expected"
+    else
+      tail -5 "$log" | sed 's/^/    /'
+      echo "self-test observable change $number: proof passed or did not run (exit $status), WRONG"; wrong=$((wrong + 1))
+    fi
+  done
+  cases=$((3 + ${#self_test_mutants[@]}))
   echo "self-test: $((cases - wrong)) passed, $wrong failed"
   [ $wrong -eq 0 ]
   exit $?
