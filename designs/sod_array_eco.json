@@ -65,7 +65,7 @@
       "+test=saturate +cases=build/eco/src/tests/cases",
       "+test=ties +cases=build/eco/src/tests/cases",
       "+test=levels +cases=build/eco/src/tests/cases",
-      "+test=levelchange +cases=build/eco/src/tests/cases",
+      "+test=levelchange +period_ns=0.96 +cases=build/eco/src/tests/cases",
       "+test=segments +cases=build/eco/src/tests/cases",
       "+test=registers +cases=build/eco/src/tests/cases",
       "+test=histogram +cases=build/eco/src/tests/cases",

@@ -53,7 +53,7 @@
       "+test=gaps +cases=build/eco/src/tests/cases",
       "+test=ties +cases=build/eco/src/tests/cases",
       "+test=levels +cases=build/eco/src/tests/cases",
-      "+test=levelchange +cases=build/eco/src/tests/cases",
+      "+test=levelchange +period_ns=0.96 +cases=build/eco/src/tests/cases",
       "+test=reset_min +cases=build/eco/src/tests/cases"
     ]
   },

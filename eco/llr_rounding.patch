@@ -41,7 +41,7 @@
  def histogram(llr_words):
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -203,7 +203,7 @@
+@@ -234,7 +234,7 @@
  
  
  LEVELS_FLAT_SAMPLE = -12
@@ -50,7 +50,7 @@
  LEVELS_FLAT_BIN = 28
  
  
-@@ -215,6 +215,9 @@
+@@ -246,6 +246,9 @@
  
      # On this table a run of words at -12 gives all 64 LLRs a magnitude of
      # 28, so the window over the case carries bin 28 into its upper half.
@@ -60,15 +60,15 @@
      words += [constant_word(LEVELS_FLAT_SAMPLE)] * LEVELS_FLAT_WORDS
      gaps += [0] * LEVELS_FLAT_WORDS
      stream = model.stream_from_gaps(gaps, words)
-@@ -330,7 +333,7 @@
-      "so compares tie and state metrics become equal"),
+@@ -362,7 +365,7 @@
+      "through 17 to 27 at each position, so an LLR minimum wins its pair compare by 4"),
      ("levels", case_levels,
       "an asymmetric table (main tap 7, post-cursor 2, inner levels moved, offset 1) and its "
 -     "matching channel, with a few gaps, then 1024 words at -12 back to back, whose LLRs "
 +     "matching channel, with a few gaps, then 1028 words at -12 back to back, whose LLRs "
       "all have magnitude 28, so bin 28 passes 65,535 counts in one window"),
      ("levelchange", case_levelchange,
-      "back to back, the first half through the channel of table A and the second half "
+      "back to back, 100 words through the channel of table A and then 140 through that "
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -87,21 +87,55 @@

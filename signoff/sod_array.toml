@@ -11,3 +11,7 @@ name = "sod_tile"
 lef = "build/sod_tile/pnr/views/sod_tile.lef"
 gds = "build/sod_tile/pnr/final.gds"
 lib = { slow = "build/sod_tile/pnr/views/sod_tile_SS.lib", typical = "build/sod_tile/pnr/views/sod_tile_TT.lib", fast = "build/sod_tile/pnr/views/sod_tile_FF.lib" }
+
+[[fault]]
+patch = "tests/faults/acknowledge_early.patch"
+fails = "bench"
