@@ -340,6 +340,8 @@ ci: ci-model
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
+	$(MAKE) eco-source
+	cd $(ECO_SOURCE) && python3 -m pytest -q tests/test_model.py
 	$(MAKE) handoff-self-test
 
 ci-function: ci-function-tile ci-function-array
@@ -348,7 +350,7 @@ ci-function-tile:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
 
 ci-function-array:
-	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_ARRAY_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_array_function
+	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_ARRAY_CORES) --only lock,design,bench,faults,coverage,mutants --out $(BUILD)/signoff/ci_array_function
 
 # The flow's own stages run one at a time.
 ci-flow:
