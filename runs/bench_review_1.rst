@@ -167,5 +167,5 @@ Not checked
 - Coverage and the gate-level runs were not run again. The runs changed only
   in the testbench, the ties and levelchange cases and the clock of one run.
 - In the second ``bench_array`` run the lock check had nothing to compare,
-  because ``../shared`` no longer led to the locked files. The first run
-  passed it.
+  because the link to the locked limits was broken on this machine. The
+  first run passed it.

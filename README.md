@@ -122,18 +122,23 @@ now judged from a bump model rather than from whole M9 straps. For release
 
 Known weaknesses:
 
-- Mutants that the bench does not catch (runs/mutant_proofs_1.rst). Of the
-  array's six, five are proved to change no output under the inputs that
-  the specification allows (3, 6, 10, 106 and 108, by k-induction or PDR in
-  checks/mutant_proofs/), and one (2) rests on an exhaustive check of its
-  compare and an argument, not a full proof. Of the tile's four, two are
-  argued and not proved (26 swaps the words of tiles k and k xor 4, 96
-  changes only words that see a mixed table), and two were not examined
-  (15 and 107). The release run drew the same mutants.
-- The bench checks the 19-cycle floor of a commit's handshake, which an
-  acknowledge that ignores the update would still pass (it gives 21 cycles).
-  The histogram run's bound catches that fault. Words that see a mixed table
-  during an update are not checked, since the specification leaves them open.
+- Mutants that the bench does not catch (runs/mutant_proofs_1.rst,
+  runs/bench_review_1.rst). All six of the array's (2, 3, 6, 10, 106 and
+  108) are proved to change no output under the inputs that the
+  specification allows (checks/mutant_proofs/); the proof of 2 covers one
+  compare-select step, and the warm-up loop closes it by an induction
+  argument written in the run record. Of the tile's, 15 and 96 are now
+  caught by the ties and levelchange runs and 107 is proved. Tile 26 (tile
+  *k* decodes the words of tile *k* xor 4, with the same latency and
+  neighbours) is argued and not proved: only a check at the tile's pins
+  could see it, and the sign-off design check refuses a bench that reaches
+  inside the design.
+- The bench checks each commit's `reg_ack` against an acknowledge in `clk`
+  cycle *c* + 19 exactly, so it sees the acknowledge only through `reg_ack`;
+  the update bus itself is checked only through the words that use the
+  table. Words that see a mixed table during an update are not checked,
+  since the specification leaves them open, except for a commit of the table
+  already in use, which must change no word.
 - The sign-off DRC ran on a sample of windows, as the command draws them
   (36 of the tile's 76), also with the release bars.
 - Sign-off times the top with the tile views, whose port budgets count from a
