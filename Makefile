@@ -287,7 +287,8 @@ handoff-self-test:
 	$(PYTHON) handoff/liberty_check.py --self-test
 	$(PYTHON) handoff/manifest.py --self-test
 
-# $(call handoff_stage,TARGET,FOLDER,TILE_PNR,TILE_VIEWS,ARRAY_GDS,TILE_REPORT,ARRAY_REPORT)
+# $(call handoff_stage,TARGET,FOLDER,TILE_PNR,TILE_VIEWS,ARRAY_GDS,TILE_REPORT,ARRAY_REPORT,STAND_INS)
+# STAND_INS: level=log of the own check that stands in for a level's open 'tool:' items
 define handoff_stage
 $(1)_COPIES := sod_array/sod_array.gds=$(5) sod_array/sod_array.v=$(ARRAY_PNR)/final.v \
 	sod_array/sod_array.spef=$(ARRAY_PNR)/final.spef \
@@ -310,11 +311,12 @@ $(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, 
 	$$(call handoff_check,$(2)/logs,liberty_check,$$(PYTHON) handoff/liberty_check.py --views $(2)/sod_tile \
 	  --lef $(2)/sod_tile/sod_tile.lef)
 	$$(PYTHON) handoff/manifest.py --handoff $(2) --logs $(2)/logs --signoff-command "$$(SIGNOFF)" \
-	  $$(addprefix --copy ,$$($(1)_COPIES)) $$(addprefix --report ,$$($(1)_REPORTS)) | tee $(2)/logs/manifest.log
+	  $$(addprefix --copy ,$$($(1)_COPIES)) $$(addprefix --report ,$$($(1)_REPORTS)) $$(addprefix --stand-in ,$(8)) \
+	  | tee $(2)/logs/manifest.log
 endef
 
 $(eval $(call handoff_stage,handoff,$(BUILD)/handoff,$(ECO_TILE_PNR),$(ECO_TILE_VIEWS),$(ECO_ARRAY)/final.gds,\
-	$(SIGNOFF_OUT)/sod_tile_eco/report.json,$(SIGNOFF_OUT)/sod_array_eco/report.json))
+	$(SIGNOFF_OUT)/sod_tile_eco/report.json,$(SIGNOFF_OUT)/sod_array_eco/report.json,sod_array=$(ECO_CHECK_LOGS)/top_unchanged.log))
 $(eval $(call handoff_stage,handoff-1.0,$(BUILD)/handoff_1.0,$(TILE_PNR),$(TILE_FINAL_VIEWS),$(ARRAY_PNR)/final.gds,\
 	$(SIGNOFF_OUT)/sod_tile/report.json,$(SIGNOFF_OUT)/sod_array/report.json))
 

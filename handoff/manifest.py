@@ -72,6 +72,24 @@ def check_verdict(log):
     return match.group(2) if match else "unfinished"
 
 
+def open_items(report):
+    """The items of an OPEN verdict, each (check, item, reason); None if one is not a tool fault."""
+    items = []
+    for check, result in sorted(report.get("checks", {}).items()):
+        if result.get("status") in ("fail", "error"):
+            return None
+        if result.get("status") != "open":
+            continue
+        for item in result.get("items", []):
+            if item.get("status") == "pass":
+                continue
+            reason = item.get("pending") or ""
+            if not reason.startswith("tool:"):
+                return None
+            items.append((check, item.get("name", "?"), reason))
+    return items or None
+
+
 def git(*arguments):
     result = subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, text=True)
     if result.returncode:
@@ -79,8 +97,13 @@ def git(*arguments):
     return result.stdout
 
 
-def build(handoff, copies, reports, logs, signoff_command):
-    """Manifest lines and the list of misses."""
+def build(handoff, copies, reports, logs, signoff_command, stand_ins=None):
+    """Manifest lines and the list of misses.
+
+    A level passes with sign-off's PASS. It passes with OPEN only where every open item is listed
+    as a fault of the sign-off command ('tool:' in signoff/pending) and the own check that stands
+    in for it (--stand-in LEVEL=LOG) ends in PASS; the manifest then names each open item."""
+    stand_ins = stand_ins or {}
     misses = []
     lines = ["# Gladex-SOD hand-off manifest, tab-separated, format in handoff/README.rst"]
 
@@ -113,13 +136,25 @@ def build(handoff, copies, reports, logs, signoff_command):
                 differs.append(f"{source} missing")
             elif sha256(source) != recorded:
                 differs.append(f"{source} changed")
-        ok = report["verdict"] == "PASS" and not report["not_run"] and not differs
+        verdict_ok = report["verdict"] == "PASS"
+        if report["verdict"] == "OPEN":
+            items = open_items(report)
+            stand_in = stand_ins.get(level)
+            stand_in_verdict = check_verdict(stand_in) if stand_in else "none"
+            for check, item, reason in items or []:
+                lines.append(f"open\t{level}\t{check}:{item}\t{reason}")
+                print(f"sign-off {level}: open {check}:{item}, listed as {reason[:60]}...")
+            lines.append(f"stand-in\t{level}\t{stand_in_verdict}\t{stand_in or '-'}")
+            print(f"sign-off {level}: stand-in check {stand_in or 'none'}: {stand_in_verdict}"
+                  f"{'' if items else '; an open item is not a fault of the sign-off command'}")
+            verdict_ok = items is not None and stand_in_verdict == "PASS"
+        ok = verdict_ok and not report["not_run"] and not differs
         if not ok:
             misses.append(f"sign-off of {level}")
         print(f"sign-off {level}: verdict {report['verdict']}, {len(report['not_run'])} groups not run, "
               f"{len(report['inputs']) - len(differs)} of {len(report['inputs'])} inputs as read"
-              f"{' (' + ', '.join(differs[:3]) + ')' if differs else ''}  expected PASS, 0, all  "
-              f"{'pass' if ok else 'FAIL'}")
+              f"{' (' + ', '.join(differs[:3]) + ')' if differs else ''}  expected PASS (or OPEN on tool faults "
+              f"with a passing stand-in), 0, all  {'pass' if ok else 'FAIL'}")
 
     # Check logs
     for name in CHECKS:
@@ -192,7 +227,7 @@ def self_test():
         (folder / "signoff").chmod(0o755)
 
         def case(label, report_sha=None, verdict="PASS", drop_report=False, changed_copy=False, log_verdict="PASS",
-                 extra_file=False):
+                 extra_file=False, pending="tool: the command refuses this item", stand_in=None):
             base = folder / label
             pnr = base / "build/sod_array/pnr"
             pnr.mkdir(parents=True)
@@ -220,9 +255,14 @@ def self_test():
                 inputs = {gds: report_sha or sha256(gds)} if level == "sod_array" else {sdc: sha256(sdc)}
                 report = base / f"{level}.json"
                 if not (drop_report and level == "sod_tile"):
+                    item = {"name": "run", "status": "error", "text": "refused", "pending": pending}
+                    checks = {"frozen": {"status": "open", "items": [item]}} if verdict == "OPEN" else {}
                     report.write_text(json.dumps({"top": level, "verdict": verdict if level == "sod_array" else "PASS",
-                                                  "not_run": [], "inputs": inputs}))
+                                                  "not_run": [], "inputs": inputs, "checks": checks}))
                 arguments += ["--report", f"{level}={report}"]
+            if stand_in is not None:
+                (base / "stand_in.log").write_text(f"file  as judged  pass\ntop_unchanged: {stand_in}\n")
+                arguments += ["--stand-in", f"sod_array={base / 'stand_in.log'}"]
             return arguments
 
         cases = [
@@ -233,6 +273,11 @@ def self_test():
             ("copy that differs from its source", case("edited", changed_copy=True), 1),
             ("a check that failed", case("check", log_verdict="FAIL"), 1),
             ("a file that is not listed", case("extra", extra_file=True), 1),
+            ("OPEN on a tool fault with a passing stand-in", case("open_tool", verdict="OPEN", stand_in="PASS"), 0),
+            ("OPEN on a tool fault without a stand-in", case("open_alone", verdict="OPEN"), 1),
+            ("OPEN on a tool fault with a failing stand-in", case("open_failed", verdict="OPEN", stand_in="FAIL"), 1),
+            ("OPEN on an item that is not a tool fault", case("open_other", verdict="OPEN", stand_in="PASS",
+                                                              pending="the design misses this"), 1),
         ]
         return handoff_db.run_cases(Path(__file__), cases)
 
@@ -244,6 +289,8 @@ def main():
     parser.add_argument("--copy", action="append", default=[], help="handed-off path=build path")
     parser.add_argument("--report", action="append", default=[], help="level=sign-off report")
     parser.add_argument("--signoff-command", default="signoff")
+    parser.add_argument("--stand-in", action="append", default=[],
+                        help="level=log of the own check that stands in for its open tool items")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -253,7 +300,9 @@ def main():
         if not copies:
             raise CheckError("no --copy given")
         reports = dict(parse_pairs(args.report, "--report"))
-        lines, misses = build(args.handoff, copies, reports, args.logs or args.handoff / "logs", args.signoff_command)
+        stand_ins = dict(parse_pairs(args.stand_in, "--stand-in"))
+        lines, misses = build(args.handoff, copies, reports, args.logs or args.handoff / "logs", args.signoff_command,
+                              stand_ins)
     except (CheckError, OSError, ValueError) as error:
         print(f"{NAME}: FAIL, cannot run: {error}")
         return 1
