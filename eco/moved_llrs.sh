@@ -22,7 +22,9 @@ if [ "$1" != "--rtl" ]; then
   netlist=$(realpath -e "$1" 2> /dev/null) || fail "missing netlist $1"
   [ -s "$netlist" ] || fail "empty netlist $netlist"
 fi
-command -v verilator > /dev/null || fail "no verilator on PATH"
+# shellcheck source=../tools/simulator.sh
+source "$root/tools/simulator.sh" || fail "cannot read tools/simulator.sh"
+command -v "${VERILATE[0]}" > /dev/null || fail "no ${VERILATE[0]} on PATH"
 
 # Patched copy
 copy=$work/copy
@@ -67,7 +69,7 @@ fi
 # Bench build
 build() {
   rm -rf "$work/obj"
-  verilator --binary --timing -j "$1" -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+  "${VERILATE[@]}" --binary --timing -j "$1" -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
     --top-module sod_array_tb "${options[@]}" -f "$work/files.f" --Mdir "$work/obj" -o Vbench > "$2" 2>&1
 }
 # As in the scan shift check, a parallel hierarchical build can verilate the

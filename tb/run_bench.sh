@@ -8,10 +8,12 @@ logs=build/bench/logs
 period_ns=${PERIOD_NS:-0.952}
 extra_args=${BENCH_ARGS:-}
 mkdir -p "$obj" "$logs"
+# shellcheck source=../tools/simulator.sh
+source tools/simulator.sh || { echo "cannot read tools/simulator.sh"; exit 1; }
 
 # The RTL files carry no timescale while the testbench does, so warnings are
 # reported but not fatal. --no-build reuses the last build.
-if [ "${1:-}" != "--no-build" ] && ! verilator --binary --timing -j 4 -Wno-fatal --top-module sod_array_tb \
+if [ "${1:-}" != "--no-build" ] && ! "${VERILATE[@]}" --binary --timing -j 4 -Wno-fatal --top-module sod_array_tb \
      -f tb/files.f -Mdir "$obj" -o Vbench > "$logs/build.log" 2>&1; then
   tail -20 "$logs/build.log"
   echo "bench build failed"

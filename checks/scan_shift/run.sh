@@ -63,10 +63,12 @@ run_level() {
     return 1
   fi
 
-  command -v verilator > /dev/null || { echo "$label: FAIL, no verilator on PATH"; return 1; }
+  # shellcheck source=../../tools/simulator.sh
+  source "$root/tools/simulator.sh" || { echo "$label: FAIL, cannot read tools/simulator.sh"; return 1; }
+  command -v "${VERILATE[0]}" > /dev/null || { echo "$label: FAIL, no ${VERILATE[0]} on PATH"; return 1; }
   build() {
     rm -rf "$folder/obj"
-    verilator --binary --timing -j "$1" --top-module scan_shift_tb --timescale 1ps/1ps \
+    "${VERILATE[@]}" --binary --timing -j "$1" --top-module scan_shift_tb --timescale 1ps/1ps \
       --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style "${options[@]}" \
       +incdir+"$folder" -f "$folder/files.f" "$checks/scan_shift_tb.sv" \
       --Mdir "$folder/obj" -o scan_shift_tb > "$2" 2>&1

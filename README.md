@@ -199,7 +199,7 @@ The project needs these installed tools:
   the project writes no copy or wrapper of its checks;
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   with their versions and the step each runs in tools/README.rst;
-- OpenROAD (pictures), Verilator, KLayout with its Python module,
+- OpenROAD (pictures), KLayout with its Python module,
   SymbiYosys with Yices and Z3, Python 3.11 with pytest, and the ASAP7
   platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
