@@ -15,6 +15,22 @@ sod_array,synth_cells,16896
 sod_array,throughput_gbd,33.6134
 sod_array,timed_endpoints,32782
 sod_array,wire_length_um,184878
+sod_array_eco,bench_latency_cycles,66
+sod_array_eco,bench_symbols_per_cycle,32
+sod_array_eco,cell_area_um2,2722.28
+sod_array_eco,core_area_um2,102352
+sod_array_eco,die_area_um2,105396
+sod_array_eco,excepted_endpoints,720
+sod_array_eco,exceptions,30
+sod_array_eco,hold_slack_ns,0.004933
+sod_array_eco,max_delays_ns,9.952
+sod_array_eco,period_ns,0.952
+sod_array_eco,power_mw,89.3115
+sod_array_eco,setup_slack_ns,0.107278
+sod_array_eco,synth_cells,16896
+sod_array_eco,throughput_gbd,33.6134
+sod_array_eco,timed_endpoints,32782
+sod_array_eco,wire_length_um,184878
 sod_tile,bench_latency_cycles,66
 sod_tile,bench_symbols_per_cycle,32
 sod_tile,cell_area_um2,3609.45
@@ -29,3 +45,17 @@ sod_tile,setup_slack_ns,0.056727
 sod_tile,synth_cells,20754
 sod_tile,timed_endpoints,21052
 sod_tile,wire_length_um,135997
+sod_tile_eco,bench_latency_cycles,66
+sod_tile_eco,bench_symbols_per_cycle,32
+sod_tile_eco,cell_area_um2,3614.09
+sod_tile_eco,core_area_um2,5484.24
+sod_tile_eco,die_area_um2,5719.38
+sod_tile_eco,excepted_endpoints,0
+sod_tile_eco,exceptions,2
+sod_tile_eco,hold_slack_ns,0.00558
+sod_tile_eco,period_ns,0.952
+sod_tile_eco,power_mw,5.31433
+sod_tile_eco,setup_slack_ns,0.056312
+sod_tile_eco,synth_cells,20741
+sod_tile_eco,timed_endpoints,21052
+sod_tile_eco,wire_length_um,137448
