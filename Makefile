@@ -295,7 +295,7 @@ $(1)_COPIES := sod_array/sod_array.gds=$(5) sod_array/sod_array.v=$(ARRAY_PNR)/f
 	sod_tile/sod_tile.gds=$(3)/final.gds sod_tile/sod_tile.v=$(3)/final.v sod_tile/sod_tile.spef=$(3)/final.spef \
 	$$(foreach view,sod_tile.lef $$(foreach corner,SS TT FF,sod_tile_$$(corner).lib),sod_tile/$$(view)=$(4)/$$(view)) \
 	$$(foreach level,sod_tile sod_array,$$(foreach mode,func shift,$$(level)/$$(level).$$(mode).sdc=constraints/$$(level).$$(mode).sdc))
-$(1)_REPORTS := sod_tile=$(6) sod_array=$(7)
+$(1)_REPORTS := sod_tile=$(strip $(6)) sod_array=$(strip $(7))
 $(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, ,$$(copy))))
 	@for report in $$($(1)_REPORTS); do \
 	  test -s $$$${report#*=} || { echo "no sign-off report of $$$${report%%=*} ($$$${report#*=}): run make signoff first"; exit 1; }; \
