@@ -35,8 +35,12 @@ def stage_of(source):
     if path.parts[0] == "constraints" or path.parent.name == "constraints":
         return "source", None
     if path.parent.name == "pnr" and path.name in ("final.v", "final.spef", "final.def"):
+        # The ECO stage writes the ECO tile's outputs in place of the final stage
+        if "eco" in path.parts:
+            return "eco", path.parent / "eco.log"
         return "7_final", path.parent / "7_final.log"
-    if path.parent.name == "pnr" and path.name == "final.gds":
+    # A level's GDS, and the ECO top's, which merges the ECO tile into the released top
+    if path.name == "final.gds" and (path.parent.name == "pnr" or path.parts[-3:-1] == ("eco", "sod_array")):
         return "gds", path.parent / "gds.log"
     corner = re.fullmatch(r"sod_tile_(SS|TT|FF)\.lib", path.name)
     if path.parent.name == "views" and corner:
