@@ -29,7 +29,7 @@ Commits after ba4d4af leave the design and its layouts as they are. They
 change only the README, doc/, runs/, the project checks (checks/ and their
 lines in the Makefile) and the script of the README picture.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 rounds the halved LLR toward zero, so that a difference and its
 negative give LLRs of equal magnitude (doc/specification.rst, LLRs). It is
@@ -42,37 +42,65 @@ of the 384 registers whose next state changes, removes the gates they leave
 dead, places the new cells in free sites, repairs only new cells, routes
 incrementally and writes the tile's GDS, SPEF, LEF and Liberty.
 
-| figure | release 1.0 | ECO (commit b390069) |
-|---|---|---|
-| tile setup at SS / hold at FF | +56.7 / +5.7 ps | +56.3 / +5.6 ps |
-| cells added / removed / moved | | 212 (goal at most 226) / 169 (at most 182) / 0 |
-| nets rerouted | | 562 (goal at most 708) |
-| tile power at TT | 5.30 mW | 5.31 mW |
-| ports, pins, outline, clock tree | | unchanged (frozen check) |
+Release 1.1 is the commit tagged `v1.1`. Its figures come from
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` in a fresh clone of
+commit 640b63a with an empty build folder and HOME, which built both levels,
+ran the ECO and all four sign-offs in 227 minutes on this machine's 15
+cores, shared with other runs and CI most of the time (runs/release_1_1.rst). The
+commits after 640b63a change CI, the hand-off manifest and its make target
+(both found by that run's `make handoff`), the simulator command of three
+testbench scripts, runs/signoff.csv (the new rows of that run), runs/ and
+the documents, not the design or its layouts.
 
-At the ports, only LLRs whose difference is negative, odd and at least -63
-change, each by one toward zero; the histogram counts the new LLRs. The
-ECO tile's sign-off (`signoff/sod_tile_eco.toml`) passed every check but
-the record, which needs a `--record` run of the ECO levels
-(runs/eco_llr_rounding_1.rst). Not yet run: the record of both ECO levels, a
-fresh-clone `make signoff` of all four levels and the ECO's hand-off. The
-released testbench, run on the array with the ECO's routed tile netlist,
-lists exactly the 10,131 LLR fields that the two models give differently on
-its cases (eco/moved_llrs.sh), so the change reached the layout.
-Release 1.1 is therefore not signed off and not tagged.
+| level | verdict | setup at SS / hold at FF |
+|---|---|---|
+| `sod_tile`, release 1.0 layout | SIGNOFF PASS, 27 checks | +56.7 / +5.7 ps |
+| `sod_array`, release 1.0 layout | SIGNOFF PASS, 30 checks | +107.3 / +4.9 ps |
+| `sod_tile_eco` | SIGNOFF PASS, 28 checks with frozen and goals | +56.3 / +5.6 ps |
+| `sod_array_eco` | SIGNOFF OPEN: 29 checks pass, goals among them; frozen open as a fault of the command (below) | +107.3 / +4.9 ps |
+
+| ECO figure | goal | result |
+|---|---|---|
+| cells added | at most 226 | 212 |
+| cells removed | at most 182 | 169 |
+| cells resized / moved | | 0 / 0 |
+| nets rerouted | at most 708 | 562 |
+| tile setup at SS / hold at FF | at least 0 / 4 ps | +56.3 / +5.6 ps (release 1.0: +56.7 / +5.7) |
+| top setup at SS / hold at FF, tiles by their views | at least 0 / 2 ps | +107.3 / +4.9 ps (release 1.0: +107.3 / +4.9) |
+| flat array setup at SS / hold at FF | | +66.8 / +12.3 ps (release 1.0: +55.7 / +12.7) |
+| tile power / array power at TT | | 5.31 / 89.3 mW (release 1.0: 5.30 / 89.1) |
+| tile ports, pins, pin order, outline, clock tree | unchanged | unchanged (frozen check) |
+
+At the ports nothing changes but the values: the pins, the LEF, latency (66
+cycles), throughput and the register map stay as in release 1.0. Only LLRs
+whose difference is negative, odd and at least -63 change, each by one
+toward zero, so an east-port LLR of -2 for d = -3 becomes -1; the histogram
+counts the new LLRs (doc/interface.rst). The released testbench, run on the
+array with the ECO's routed tile netlist, lists exactly the 10,131 LLR fields
+that the two models give differently on its cases (eco/moved_llrs.sh), so the
+change reached the layout.
 
 The top's ECO configuration (`signoff/sod_array_eco.toml`) has a frozen
 table, but the sign-off command refuses it, because the top's layout is the
 released one byte for byte and the command will not compare a layout with
-itself. signoff/pending lists that as a fault of the command, and
-`make checks-eco` stands in with checks/top_unchanged.py, which holds the
-top's DEF and synthesized netlist to the checksums that release 1.0's array
-sign-off judged.
+itself ("frozen.start is the final layout itself", still so with version
+1.6d). signoff/pending lists that item with a 'tool:' reason, so the ECO
+top's verdict is SIGNOFF OPEN, not PASS, and the release bars (`--release`),
+which fail any open item, were not applied. `make checks-eco` stands in with
+checks/top_unchanged.py, which holds the top's DEF and synthesized netlist to
+the checksums that release 1.0's array sign-off judged, and the hand-off
+manifest accepts the OPEN level only on that 'tool:' row with the stand-in's
+PASS (handoff/README.rst). `make handoff` then gave the ECO's views with a
+manifest that ends in PASS, with the top's level recorded as OPEN, its open
+item and the stand-in's PASS; `make handoff-1.0` gave release 1.0's views
+with a manifest that ends in PASS.
 
 ## Targets and results
 
-The figures come from the release run and from `make checks` in the same
-clone (runs/release_1.rst, runs/tile_boundary_1.rst).
+The figures come from the release 1.1 run and from `make checks` in the
+same clone (runs/release_1_1.rst); release 1.0's levels gave the same
+figures in their own release run (runs/release_1.rst,
+runs/tile_boundary_1.rst). The ECO's own figures are in the section above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -80,13 +108,13 @@ clone (runs/release_1.rst, runs/tile_boundary_1.rst).
 | latency | at most 72 cycles, equal for every word | 66 cycles for every word | sign-off bench check |
 | bench against the model | every run bit for bit | 12 of 12 runs pass, also on both netlists from random starts | sign-off bench and gatesim checks |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off coverage check |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 28 / 18, array 26 / 18 | sign-off mutants check |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 19, array 26 / 18 | sign-off mutants check |
 | cells | about 328,000 | 348,976 synthesized (20,754 a tile, 16,912 in the top); 407,731 routed, 346,092 of them logic | synthesis, `make checks` |
-| setup / hold, tile | 0 / 0 ps | +56.7 ps at SS / +5.7 ps at FF | release run |
-| setup / hold, top, tiles by their views | 0 / 0 ps | +107.3 ps at SS / +4.9 ps at FF | release run |
+| setup / hold, tile | 0 / 0 ps | +56.7 ps at SS / +5.7 ps at FF | sign-off slack check |
+| setup / hold, top, tiles by their views | 0 / 0 ps | +107.3 ps at SS / +4.9 ps at FF | sign-off slack check |
 | flat setup / hold, whole array, both modes | 0 / 0 ps | +55.7 ps at SS / +12.7 ps at FF; chain hops +169.2 / +59.3 ps | `make checks` |
 | tile-to-tile wires | one straight wire each | 8,970 of 8,970 nets, one M4 segment between pins at the same height | `make checks` |
-| router DRC, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | release run |
+| router DRC, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | sign-off routing, drc and lvs checks |
 | skew inside a tile | 60 ps | 42.6 ps flat | `make checks` |
 | skew across the array | 120 ps | 102.5 ps at SS, 51.0 ps at FF, flat | `make checks` |
 | SLVT share | at most 28% of cells | tile 5.3%, top 4.8%, array 5.2% | `make checks` |
@@ -98,10 +126,10 @@ clone (runs/release_1.rst, runs/tile_boundary_1.rst).
 | tile utilization | 68% (62 to 70% by plan) | 66.7% routed | `make checks` |
 | top utilization | 66% over its own regions (62 to 70%) | 65.8% routed | `make checks` |
 | channels | at most 10 um | 2.05 um, placement blockages | `make checks` |
-| static IR drop | 1% tile, 2% top | tile 0.32%, top 1.54% from a bump model | release run |
-| power at TT on the workload | | tile 5.30 mW, array 89.1 mW | release run |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | release run |
-| array sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | release run |
+| static IR drop | 1% tile, 2% top | tile 0.32%, top 1.54% from a bump model | sign-off ir check |
+| power at TT on the workload | | tile 5.30 mW, array 89.1 mW | sign-off power check |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record written | release 1.1 run (release 1.0 run: PASS with the release bars) |
+| array sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks and the record written | release 1.1 run (release 1.0 run: PASS with the release bars) |
 
 ## Closed and open
 
@@ -154,22 +182,22 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's tests and the hand-off checks' self-tests; the sign-off
-bench and coverage checks of both levels and the array's mutant check;
-synthesis, placement, clock tree, routing and GDS of both levels at full
-size; equivalence of the synthesized and routed netlists; the project checks
-on the final layouts (`make checks`); sign-off's layout and timing groups on
-both routed levels, which fail on an unconstrained endpoint, an unmatched
-constraint, an illegal macro, an unconnected supply, an unrouted net or
-negative slack that signoff/pending does not list; and early sign-off on
-each placed level; and the ECO stage with the layout, frozen and early
-groups of the ECO levels. The function checks run beside the flow, and the
-layout and early groups beside each other. In a clean clone of commit
-e65d110 with an empty HOME it took 39 minutes with other sign-off runs
-beside it on the machine's 15 cores (25 minutes alone before the ECO's
-groups were added, commit eb00090). That run failed only on the ECO top's
-frozen check, which signoff/pending now lists; the ECO layout groups then
-passed on their own in the same clone.
+It runs the model's tests, the patched model's tests on the ECO's copy and
+the hand-off checks' self-tests; the sign-off bench and coverage checks of
+both levels and the array's fault and mutant checks; synthesis, placement,
+clock tree, routing and GDS of both levels at full size; equivalence of the
+synthesized and routed netlists; the project checks on the final layouts
+(`make checks`); sign-off's layout and timing groups on both routed levels,
+which fail on an unconstrained endpoint, an unmatched constraint, an illegal
+macro, an unconnected supply, an unrouted net or negative slack that
+signoff/pending does not list; early sign-off on each placed level; and the
+ECO stage with the layout, frozen and early groups of the ECO levels. The
+function checks run beside the flow, and the layout and early groups beside
+each other. CI took 32 minutes alone on the machine's 15 cores at commit
+9361532 (its last recorded run). In a clean clone of commit 05d6c02 with an
+empty HOME it passed (exit 0) in 78 minutes, sharing the cores with the
+release 1.1 sign-off run; alone it is expected near 35 minutes, since the
+fault check and the patched model's tests came after 9361532.
 
 Other targets:
 
