@@ -8,7 +8,9 @@ gives 64 LLRs per ``clk`` cycle, and is configured over a register port at
 its north edge. The ports and registers are in doc/interface.rst. The figures below
 come from the sign-off of release 1.0 (runs/release_1.rst) and from the
 flat checks of its layouts (runs/tile_boundary_1.rst). Release 1.1 changes
-only the rounding of the LLRs (see LLRs for the FEC decoder).
+only the rounding of the LLRs (see LLRs for the FEC decoder); its flat
+figures on the ECO'd array differ from release 1.0's by less than 11 ps
+(runs/release_1_1.rst).
 
 Lane division
 -------------
@@ -384,7 +386,15 @@ Hand-off views
 them and writes a manifest. Nothing of it is committed. Its format and checks
 are in handoff/README.rst. The views of release 1.0 come from the release run
 of commit ba4d4af, whose manifest ended in PASS with every view that sign-off
-read unchanged since it was judged (runs/release_1.rst).
+read unchanged since it was judged (runs/release_1.rst). ``make handoff`` now
+gives release 1.1: the ECO tile's GDS, netlist, SPEF, LEF and Liberty, the
+top's released netlist and SPEF, and the top's GDS with the ECO tile merged.
+Chip integration swaps only the tile's views, netlist and GDS: the tile's LEF
+is equal to release 1.0's, and the top's own layout is unchanged. Its
+manifest ended in PASS, with the top's sign-off recorded as OPEN on its
+frozen item, a fault of the sign-off command that ``checks/top_unchanged.py``
+stands in for (runs/release_1_1.rst). ``make handoff-1.0`` still gives
+release 1.0's views.
 
 .. list-table::
    :header-rows: 1
