@@ -202,20 +202,21 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's tests, the patched model's tests on the ECO's copy and
 the hand-off checks' self-tests; the sign-off bench and coverage checks of
-both levels and the array's fault and mutant checks; synthesis, placement,
-clock tree, routing and GDS of both levels at full size; equivalence of the
-synthesized and routed netlists; the project checks on the final layouts
-(`make checks`); sign-off's layout and timing groups on both routed levels,
-which fail on an unconstrained endpoint, an unmatched constraint, an illegal
-macro, an unconnected supply, an unrouted net or negative slack that
-signoff/pending does not list; early sign-off on each placed level; and the
-ECO stage with the layout, frozen and early groups of the ECO levels. The
-function checks run beside the flow, and the layout and early groups beside
-each other. CI took 32 minutes alone on the machine's 15 cores at commit
-9361532 (its last recorded run). In a clean clone of commit 05d6c02 with an
-empty HOME it passed (exit 0) in 78 minutes, sharing the cores with the
-release 1.1 sign-off run; alone it is expected near 35 minutes, since the
-fault check and the patched model's tests came after 9361532.
+both levels; synthesis, placement, clock tree, routing and GDS of both levels
+at full size; equivalence of the synthesized and routed netlists; the
+project checks on the final layouts (`make checks`); sign-off's layout and
+timing groups on both routed levels, which fail on an unconstrained
+endpoint, an unmatched constraint, an illegal macro, an unconnected supply,
+an unrouted net or negative slack that signoff/pending does not list; early
+sign-off on each placed level; and the ECO stage with the layout, frozen and
+early groups of the ECO levels. The function checks run beside the flow, and
+the layout and early groups beside each other. The array's mutant and fault
+checks are left to `make signoff`: with the release 1.1 testbench the
+array's bench build alone takes about half an hour, and a clean clone of
+commit 6104db7, which still ran them, passed (exit 0) in 70 minutes alone on the
+machine's 15 cores, of which the array's function checks took 56. Without
+the mutant and fault checks CI is expected near 45 minutes (not yet measured);
+the last run near 30 minutes was commit 9361532, with the earlier testbench.
 
 Other targets:
 
