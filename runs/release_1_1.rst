@@ -179,7 +179,12 @@ CI
 ``bash .ci/run`` in a clean clone of commit 05d6c02 with an empty HOME passed
 (exit 0) in 78 minutes, while the ECO levels' sign-off ran beside it. The
 commits after 05d6c02 change the hand-off manifest and its make target, which
-CI runs only as self-tests (11 of 11 pass), runs/ and the documents.
+CI runs only as self-tests (11 of 11 pass), runs/ and the documents. A
+second clean clone, of commit 6104db7, passed alone in 70 minutes (exit 0),
+56 of them in the array's function checks: the bench build took about half
+an hour and the mutant and fault checks about 25 minutes after it. Commit
+0b50394 leaves those two checks to ``make signoff``; CI without them was not
+run before the release.
 
 Not run or not checked
 ----------------------
