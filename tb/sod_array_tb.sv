@@ -109,6 +109,14 @@ module sod_array_tb;
   int    schedule_checked = 0;
   int    schedule_early = 0;
   int    schedule_late = 0;
+  real   command_req_ns;
+  real   command_ack_ns;
+  bit    command_is_commit;
+  event  command_acknowledged;
+
+  // test processes
+  bit    test_started = 1'b0;
+  bit    test_done = 1'b0;
 
   always @(posedge clk) clk_edges <= clk_edges + 1;
   always @(posedge cfg_clk) cfg_edges <= cfg_edges + 1;
@@ -687,6 +695,15 @@ module sod_array_tb;
     if (commit_ack_ns(request_ns, UPDATE_CYCLES + 1) != expected) schedule_late++;
   endfunction
 
+  // One process checks every command's schedule, in the time step of its
+  // acknowledge. Called from the register master itself, the check and its
+  // functions were expanded into each caller, and the simulator's build of
+  // the bench took ten minutes instead of half a minute.
+  always @(command_acknowledged) begin
+    if (command_is_commit) check_commit_schedule(command_req_ns, command_ack_ns);
+    last_command_ack_ns = command_ack_ns;
+  end
+
   // register master
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int ack_bound);
@@ -713,8 +730,12 @@ module sod_array_tb;
       end
     end
     rdata = cfg_cb.reg_rdata;
-    if (write && addr == ADDR_CONTROL && wdata[0]) check_commit_schedule(last_req_ns, ack_rise_ns);
-    if (write && addr == ADDR_CONTROL && wdata[1:0] != 2'b00) last_command_ack_ns = ack_rise_ns;
+    if (write && addr == ADDR_CONTROL && wdata[1:0] != 2'b00) begin
+      command_req_ns = last_req_ns;
+      command_ack_ns = ack_rise_ns;
+      command_is_commit = wdata[0];
+      -> command_acknowledged;
+    end
     if (write && rdata !== '0) fail($sformatf("reg_rdata 0x%08h on the acknowledge of a write", rdata));
     if ($isunknown(rdata)) fail($sformatf("reg_rdata unknown on the acknowledge of 0x%03h", addr));
 
@@ -2047,27 +2068,12 @@ module sod_array_tb;
     join_none
 
     note($sformatf("clk period %0.3f ns, cfg_clk period %0.3f ns", clk_period_ns, CFG_PERIOD_NS));
-    case (test_name)
-      "workload":    test_case("workload", 1'b0, 1'b1);
-      "gaps":        test_case("gaps", 1'b1, 1'b0);
-      "saturate":    test_case("saturate", 1'b0, 1'b0);
-      "ties": begin
-        test_scan();
-        test_case("ties", 1'b0, 1'b0);
-      end
-      "levels": begin
-        test_case("levels", 1'b0, 1'b0);
-        test_case("equal_taps", 1'b0, 1'b0);
-      end
-      "segments":    test_case("segments", 1'b0, 1'b0);
-      "levelchange": test_levelchange();
-      "registers":   test_registers();
-      "histogram":   test_histogram();
-      "reset_clk":   test_reset_clk();
-      "reset_cfg":   test_reset_cfg();
-      "reset_min":   test_reset_min();
-      default:       fail({"unknown test ", test_name});
-    endcase
+    if (!known_test(test_name)) begin
+      fail({"unknown test ", test_name});
+      test_done = 1'b1;
+    end
+    test_started = 1'b1;
+    wait (test_done);
 
     repeat (4) clk_step();
     if (llr_miss_count > 0) fail($sformatf("%0d LLR fields differ", llr_miss_count));
@@ -2076,6 +2082,90 @@ module sod_array_tb;
                      schedule_checked, schedule_early, schedule_late));
     if (!failed) $display("BENCH PASS");
     $finish;
+  end
+
+  // Each test runs in a process of its own, started once the clocks run.
+  // The simulator builds each process as one function; with every test in
+  // one process that function took most of the bench's build time.
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "gaps", "saturate", "ties", "levels", "segments", "levelchange",
+      "registers", "histogram", "reset_clk", "reset_cfg", "reset_min": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "workload": begin test_case("workload", 1'b0, 1'b1); test_done = 1'b1; end
+      "gaps":     begin test_case("gaps", 1'b1, 1'b0); test_done = 1'b1; end
+      "saturate": begin test_case("saturate", 1'b0, 1'b0); test_done = 1'b1; end
+      "segments": begin test_case("segments", 1'b0, 1'b0); test_done = 1'b1; end
+      "levels": begin
+        test_case("levels", 1'b0, 1'b0);
+        test_case("equal_taps", 1'b0, 1'b0);
+        test_done = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ties") begin
+      test_scan();
+      test_case("ties", 1'b0, 1'b0);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "levelchange") begin
+      test_levelchange();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "histogram") begin
+      test_histogram();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_clk") begin
+      test_reset_clk();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_cfg") begin
+      test_reset_cfg();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      test_done = 1'b1;
+    end
   end
 
 endmodule
