@@ -2095,77 +2095,27 @@ module sod_array_tb;
     endcase
   endfunction
 
-  initial begin
-    wait (test_started);
-    case (test_name)
-      "workload": begin test_case("workload", 1'b0, 1'b1); test_done = 1'b1; end
-      "gaps":     begin test_case("gaps", 1'b1, 1'b0); test_done = 1'b1; end
-      "saturate": begin test_case("saturate", 1'b0, 1'b0); test_done = 1'b1; end
-      "segments": begin test_case("segments", 1'b0, 1'b0); test_done = 1'b1; end
-      "levels": begin
-        test_case("levels", 1'b0, 1'b0);
-        test_case("equal_taps", 1'b0, 1'b0);
-        test_done = 1'b1;
-      end
-      default: ;
-    endcase
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "ties") begin
-      test_scan();
-      test_case("ties", 1'b0, 1'b0);
-      test_done = 1'b1;
+  `define SOD_TEST(NAME, CALLS) \
+    initial begin \
+      wait (test_started); \
+      if (test_name == NAME) begin \
+        CALLS \
+        test_done = 1'b1; \
+      end \
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "levelchange") begin
-      test_levelchange();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "registers") begin
-      test_registers();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "histogram") begin
-      test_histogram();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_clk") begin
-      test_reset_clk();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_cfg") begin
-      test_reset_cfg();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_min") begin
-      test_reset_min();
-      test_done = 1'b1;
-    end
-  end
+  `SOD_TEST("workload", test_case("workload", 1'b0, 1'b1);)
+  `SOD_TEST("gaps", test_case("gaps", 1'b1, 1'b0);)
+  `SOD_TEST("saturate", test_case("saturate", 1'b0, 1'b0);)
+  `SOD_TEST("ties", test_scan(); test_case("ties", 1'b0, 1'b0);)
+  `SOD_TEST("levels", test_case("levels", 1'b0, 1'b0); test_case("equal_taps", 1'b0, 1'b0);)
+  `SOD_TEST("segments", test_case("segments", 1'b0, 1'b0);)
+  `SOD_TEST("levelchange", test_levelchange();)
+  `SOD_TEST("registers", test_registers();)
+  `SOD_TEST("histogram", test_histogram();)
+  `SOD_TEST("reset_clk", test_reset_clk();)
+  `SOD_TEST("reset_cfg", test_reset_cfg();)
+  `SOD_TEST("reset_min", test_reset_min();)
+  `undef SOD_TEST
 
 endmodule
