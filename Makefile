@@ -330,9 +330,9 @@ LAYOUT_GROUPS := placement,macros,grid,routing,parasitics,corners,slack,clocks,c
 	ci-layout-array ci-layout-eco ci-early
 # The function checks of both levels run beside the flow. Their bench builds hold one core
 # each for minutes, so the tile's checks get 3 cores and the array's 7, next to the router's 8.
-# The array's bench build alone takes about half an hour here, so its mutant and fault checks,
-# which add about 25 minutes after it, are left to make signoff. The layout groups of both levels and the early groups then run together,
-# on the databases that ci-flow built.
+# The array's checks take about 5 minutes and its fault check 5 more, within the flow's 11;
+# its mutant check (8 minutes at 7 cores) is left to make signoff. The layout groups of both
+# levels and the early groups then run together, on the databases that ci-flow built.
 CI_TILE_CORES ?= $(SIGNOFF_CORES)
 CI_ARRAY_CORES ?= $(SIGNOFF_CORES)
 
@@ -353,7 +353,7 @@ ci-function-tile:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(CI_TILE_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
 
 ci-function-array:
-	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_ARRAY_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_array_function
+	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_ARRAY_CORES) --only lock,design,bench,coverage,faults --out $(BUILD)/signoff/ci_array_function
 
 # The flow's own stages run one at a time.
 ci-flow:
