@@ -4,7 +4,15 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/checks/mutant_proofs
+# --rtl DIR proves the mutants of another copy of the RTL, such as the ECO's
+# patched copy (build/eco/src/rtl), in a work folder of its own.
+rtl=rtl
 work=$root/build/mutant_proofs
+if [ "${1:-}" = "--rtl" ]; then
+  rtl=${2:-}
+  work=$root/build/mutant_proofs/on_$(echo "$rtl" | tr / _)
+  shift 2
+fi
 limit=${PROOF_TIMEOUT:-900}
 survivors=(2 3 10 106 107 108)
 self_test_mutants=(106 3)
@@ -20,7 +28,21 @@ done
 for number in "${survivors[@]}"; do
   [ -s "$here/mutant_$number.sv" ] && [ -s "$here/mutant_$number.sby" ] || fail "mutant_$number.sv or .sby missing"
 done
-mkdir -p "$work/rtl" || fail "cannot create $work/rtl"
+[ -n "$rtl" ] && [ -s "$root/$rtl/sod_pkg.sv" ] || fail "no RTL in $root/$rtl"
+mkdir -p "$work/rtl" "$work/sby" || fail "cannot create $work"
+
+# The tasks run from copies of the .sby files whose paths name the RTL and
+# the mutated copies of this run.
+cp "$here"/*.sv "$work/sby/" || fail "cannot copy the proof wrappers"
+for number in "${survivors[@]}"; do
+  sed -e "s#\.\./\.\./rtl/#$root/$rtl/#g" \
+      -e "s#\.\./\.\./build/mutant_proofs/rtl/#$work/rtl/#g" \
+      -e "s#\.\./\.\./tb/#$root/tb/#g" \
+      "$here/mutant_$number.sby" > "$work/sby/mutant_$number.sby" || fail "cannot write mutant_$number.sby"
+  if grep -q '\.\./' "$work/sby/mutant_$number.sby"; then
+    fail "mutant_$number.sby names a relative path that the run does not map"
+  fi
+done
 
 # Mutated copies
 # Each copy is renamed to MODULE_mutant. The .sby files read MODULE_mutant.sv
@@ -34,41 +56,41 @@ copy() {
     changes+=(--old "$1" --new "$2")
     shift 2
   done
-  python3 "$here/mutate.py" "$root/$file" "$work/rtl/$name.sv" \
+  python3 "$here/mutate.py" "$root/$rtl/$file" "$work/rtl/$name.sv" \
     --module "$module" --rename "${module}_mutant" "${changes[@]}" || fail "cannot make $name"
 }
 
-copy sod_acs_mutant sod_acs rtl/sod_acs.sv \
+copy sod_acs_mutant sod_acs sod_acs.sv \
   "      sum = candidate[PAIR_HIGH[pair]] - candidate[PAIR_LOW[pair]];" \
   "      sum = (pair == 5 ? {candidate[3][METRIC_BITS-1:1], 1'b0} : candidate[PAIR_HIGH[pair]]) - candidate[PAIR_LOW[pair]];"
-copy sod_acs_observable sod_acs rtl/sod_acs.sv \
+copy sod_acs_observable sod_acs sod_acs.sv \
   "      sum = candidate[PAIR_HIGH[pair]] - candidate[PAIR_LOW[pair]];" \
   "      sum = (pair == 5 ? {candidate[3][METRIC_BITS-1:3], 3'b000} : candidate[PAIR_HIGH[pair]]) - candidate[PAIR_LOW[pair]];"
-copy sod_histogram_mutant sod_histogram rtl/sod_histogram.sv \
+copy sod_histogram_mutant sod_histogram sod_histogram.sv \
   $'    if (rst || start_fire) begin\n      decode_valid_q <= 1\'b0;' \
   $'    if (start_fire) begin\n      decode_valid_q <= 1\'b0;'
-copy sod_histogram_observable sod_histogram rtl/sod_histogram.sv \
+copy sod_histogram_observable sod_histogram sod_histogram.sv \
   $'    if (rst || start_fire) begin\n      decode_valid_q <= 1\'b0;' \
   $'    if (rst) begin\n      decode_valid_q <= 1\'b0;'
-copy sod_engine_mutant sod_engine rtl/sod_engine.sv \
+copy sod_engine_mutant sod_engine sod_engine.sv \
   "forward_tail <= 1'b0;" "forward_tail <= 1'b1;"
-copy sod_engine_observable sod_engine rtl/sod_engine.sv \
+copy sod_engine_observable sod_engine sod_engine.sv \
   "forward_tail <= forward_valid;" "forward_tail <= 1'b0;"
-copy sod_command_crossing_mutant sod_command_crossing rtl/sod_command_crossing.sv \
+copy sod_command_crossing_mutant sod_command_crossing sod_command_crossing.sv \
   "if (clk_reset_status && !clk_reset_seen_q && (command_request_q || relaunch))" \
   "if (clk_reset_status && clk_reset_seen_q && (command_request_q || relaunch))"
-copy sod_command_crossing_observable sod_command_crossing rtl/sod_command_crossing.sv \
+copy sod_command_crossing_observable sod_command_crossing sod_command_crossing.sv \
   $'      end else if (!acknowledge_synced) begin\n        acknowledge_void_q <= 1\'b0;' \
   $'      end else if (1\'b0) begin\n        acknowledge_void_q <= 1\'b0;'
 # A stuck net is read in two places, so mutant 107 takes two edits.
-copy sod_llr_unit_mutant sod_llr_unit rtl/sod_llr_unit.sv \
+copy sod_llr_unit_mutant sod_llr_unit sod_llr_unit.sv \
   "    .enable     (sum_valid)," "    .enable     (1'b1)," \
   "      llr_valid <= sum_valid;" "      llr_valid <= 1'b1;"
-copy sod_llr_unit_observable sod_llr_unit rtl/sod_llr_unit.sv \
+copy sod_llr_unit_observable sod_llr_unit sod_llr_unit.sv \
   "    .enable     (sum_valid)," "    .enable     (valid),"
-copy sod_reorder_mutant sod_reorder rtl/sod_reorder.sv \
+copy sod_reorder_mutant sod_reorder sod_reorder.sv \
   "assign write = llr_valid[OWNER] && " "assign write = (OWNER == 1 || llr_valid[OWNER]) && "
-copy sod_reorder_observable sod_reorder rtl/sod_reorder.sv \
+copy sod_reorder_observable sod_reorder sod_reorder.sv \
   "assign write = llr_valid[OWNER] && " "assign write = (OWNER != 1 && llr_valid[OWNER]) && "
 
 # One SymbiYosys task, at most two at a time
@@ -79,7 +101,7 @@ run_task() {
   local number=$1 task=$2
   local dir=$work/mutant_${number}_$task
   local start=$SECONDS status pid process
-  (cd "$here" && exec setsid sby -f -d "$dir" "mutant_$number.sby" "$task") > "$dir.log" 2>&1 &
+  (cd "$work/sby" && exec setsid sby -f -d "$dir" "mutant_$number.sby" "$task") > "$dir.log" 2>&1 &
   pid=$!
   while kill -0 "$pid" 2> /dev/null; do
     if [ $((SECONDS - start)) -ge "$limit" ]; then
@@ -119,7 +141,7 @@ result() {
 if [ "${1:-}" = "--self-test" ]; then
   wrong=0
   echo "self-test case: a pattern that matches nothing (expect a failure)"
-  if python3 "$here/mutate.py" "$root/rtl/sod_engine.sv" "$work/rtl/stale.sv" --module sod_engine \
+  if python3 "$here/mutate.py" "$root/$rtl/sod_engine.sv" "$work/rtl/stale.sv" --module sod_engine \
       --rename sod_engine_mutant --old "forward_tail <= 1'bx;" --new "forward_tail <= 1'b1;" 2>&1 | sed 's/^/    /'; then
     echo "self-test stale pattern: accepted, WRONG"; wrong=$((wrong + 1))
   else

@@ -177,11 +177,9 @@ Known weaknesses:
   table. Words that see a mixed table during an update are not checked,
   since the specification leaves them open, except for a commit of the table
   already in use, which must change no word.
-- The proof of tile mutant 107 runs on the released LLR unit. At the ECO
-  level the same mutant survives in the patched unit, whose change lies
-  after the minimum stage that the proof's argument rests on; the proof was
-  not run on the patched copy. The wrappers of mutants 107 and 108 share
-  about 80 lines of environment that are written twice.
+- The wrappers of mutants 107 and 108 share about 80 lines of environment
+  that are written twice. (All six proofs also pass on the ECO's patched
+  RTL, where mutant 107 survives too: runs/mutant_proofs_eco_1.rst.)
 - `make signoff` was run with `--record` for release 1.1, which writes the
   record instead of comparing it; a plain run against the committed rows was
   not repeated.
