@@ -78,9 +78,13 @@ commit    time     what ran
 76d5d60   50 min   release 1.1 bench; array function checks 26 min, tile 38
 26160fd   20 min   new bench; array function checks 5 min, tile 8.5, flow 11,
                    layout and early groups 10.5
+db89966   18 min   as 26160fd, with the array's fault check beside the flow
+                   (faults 134 s; array function checks 6.5 min)
 ========= ======== ===========================================================
 
 At 26160fd the flow was the longest of the first phase, so dabbbc7 puts the
 array's fault check back beside it: ``--only mutants,faults`` at seven cores
 took 484 s for mutants and 291 s for faults, and only the fault check fits
 within the flow's time. The array's mutant check stays in ``make signoff``.
+Both CI runs passed with exit 0; the two minutes between them are run to run
+spread, since db89966 runs more.

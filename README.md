@@ -50,7 +50,13 @@ cores, shared with other runs and CI most of the time (runs/release_1_1.rst). Th
 commits after 640b63a change CI, the hand-off manifest and its make target
 (both found by that run's `make handoff`), the simulator command of three
 testbench scripts, runs/signoff.csv (the new rows of that run), runs/ and
-the documents, not the design or its layouts.
+the documents, not the design or its layouts. Later commits also change the
+testbench's build, not what it runs: its schedule check and its tests run in
+processes of their own, and it builds in about two minutes instead of twenty
+(runs/bench_build_1.rst). A plain `make signoff SIGNOFF_CORES=14` (no
+`--record`, so each level's record check compares with runs/signoff.csv) in
+a fresh clone of commit dabbbc7 then gave the same verdicts and figures in
+82 minutes on the same machine, alone (runs/signoff_plain_1.rst).
 
 | level | verdict | setup at SS / hold at FF |
 |---|---|---|
@@ -180,9 +186,6 @@ Known weaknesses:
 - The wrappers of mutants 107 and 108 share about 80 lines of environment
   that are written twice. (All six proofs also pass on the ECO's patched
   RTL, where mutant 107 survives too: runs/mutant_proofs_eco_1.rst.)
-- `make signoff` was run with `--record` for release 1.1, which writes the
-  record instead of comparing it; a plain run against the committed rows was
-  not repeated.
 - The sign-off DRC ran on a sample of windows, as the command draws them
   (36 of the tile's 76), also with the release bars.
 - Sign-off times the top with the tile views, whose port budgets count from a
@@ -208,13 +211,11 @@ endpoint, an unmatched constraint, an illegal macro, an unconnected supply,
 an unrouted net or negative slack that signoff/pending does not list; early
 sign-off on each placed level; and the ECO stage with the layout, frozen and
 early groups of the ECO levels. The function checks run beside the flow, and
-the layout and early groups beside each other. The array's mutant and fault
-checks are left to `make signoff`: with the release 1.1 testbench the
-array's bench build alone takes about half an hour, and a clean clone of
-commit 6104db7, which still ran them, passed (exit 0) in 70 minutes alone on the
-machine's 15 cores, of which the array's function checks took 56. Without
-the mutant and fault checks CI is expected near 45 minutes (not yet measured);
-the last run near 30 minutes was commit 9361532, with the earlier testbench.
+the layout and early groups beside each other. The array's fault check runs
+beside the flow too; its mutant check (8 minutes at 7 cores) is left to
+`make signoff`. A clean clone of commit db89966 passed (exit 0) in 18
+minutes alone on the machine's 15 cores; at 76d5d60, before the testbench's
+build was mended, CI took 50 (runs/bench_build_1.rst).
 
 Other targets:
 
