@@ -184,7 +184,9 @@ second clean clone, of commit 6104db7, passed alone in 70 minutes (exit 0),
 56 of them in the array's function checks: the bench build took about half
 an hour and the mutant and fault checks about 25 minutes after it. Commit
 0b50394 leaves those two checks to ``make signoff``; CI without them was not
-run before the release.
+run before the release. (After the release: runs/bench_build_1.rst finds the
+cause of the slow bench build and gives CI at 18 minutes, and
+runs/signoff_plain_1.rst the sign-off without ``--record``.)
 
 Not run or not checked
 ----------------------
