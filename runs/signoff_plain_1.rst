@@ -48,5 +48,8 @@ sod_array_eco             SIGNOFF OPEN, 30 checks pass, open: frozen  +107.3 / +
 The figures equal release 1.1's (runs/release_1_1.rst). Each level counts
 one passed check more than there, the record check, which a run with
 ``--record`` leaves N/A because it writes the rows instead.
-Not run in this clone: ``make handoff`` (see the README's Release 1.1
-section for its last run).
+``make handoff`` in the same clone, moved to commit db89966 (no design,
+flow or sign-off file changed), wrote build/handoff/MANIFEST with 14 files,
+the ECO tile's views and the top's released layout, ending in
+``verdict PASS`` (the top's level recorded as OPEN on its 'tool:' row, with
+the stand-in's PASS). ``make handoff-1.0`` was not run in this clone.
