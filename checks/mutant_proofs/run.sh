@@ -33,7 +33,7 @@ mkdir -p "$work/rtl" "$work/sby" || fail "cannot create $work"
 
 # The tasks run from copies of the .sby files whose paths name the RTL and
 # the mutated copies of this run.
-cp "$here"/*.sv "$work/sby/" || fail "cannot copy the proof wrappers"
+cp "$here"/*.sv "$here"/*.svh "$work/sby/" || fail "cannot copy the proof wrappers"
 for number in "${survivors[@]}"; do
   sed -e "s#\.\./\.\./rtl/#$root/$rtl/#g" \
       -e "s#\.\./\.\./build/mutant_proofs/rtl/#$work/rtl/#g" \

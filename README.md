@@ -183,9 +183,12 @@ Known weaknesses:
   table. Words that see a mixed table during an update are not checked,
   since the specification leaves them open, except for a commit of the table
   already in use, which must change no word.
-- The wrappers of mutants 107 and 108 share about 80 lines of environment
-  that are written twice. (All six proofs also pass on the ECO's patched
-  RTL, where mutant 107 survives too: runs/mutant_proofs_eco_1.rst.)
+- The wrappers of mutants 107 and 108 now take their free inputs, reset
+  and input registers from one file (checks/mutant_proofs/reorder_sources.svh),
+  but still each write out their pair of reorder buffers and the tracking of
+  engine 1's writes, about 60 lines alike but for signal names. (All six
+  proofs also pass on the ECO's patched RTL, where mutant 107 survives too:
+  runs/mutant_proofs_eco_1.rst.)
 - The sign-off DRC ran on a sample of windows, as the command draws them
   (36 of the tile's 76), also with the release bars.
 - Sign-off times the top with the tile views, whose port budgets count from a
