@@ -41,3 +41,8 @@ and 107. The run with ``--rtl build/nothing`` fails ("no RTL in ...").
 
 Not run: the sign-off mutant draw itself was not repeated for this record;
 its survivors are those of the release 1.1 run (runs/release_1_1.rst).
+
+After commit 8030851 moved the shared inputs of the 107 and 108 wrappers
+into reorder_sources.svh, the same four runs passed again: six of six proofs
+on each RTL at the same depths (107 in 14 and 16 s, 108 in 4 and 2 s) and
+five of five self-test cases on each.
