@@ -80,6 +80,7 @@ commit    time     what ran
                    layout and early groups 10.5
 db89966   18 min   as 26160fd, with the array's fault check beside the flow
                    (faults 134 s; array function checks 6.5 min)
+1d718be   24 min   as db89966, beside two sign-off runs at 8 cores each
 ========= ======== ===========================================================
 
 At 26160fd the flow was the longest of the first phase, so dabbbc7 puts the

@@ -53,3 +53,24 @@ flow or sign-off file changed), wrote build/handoff/MANIFEST with 14 files,
 the ECO tile's views and the top's released layout, ending in
 ``verdict PASS`` (the top's level recorded as OPEN on its 'tool:' row, with
 the stand-in's PASS). ``make handoff-1.0`` was not run in this clone.
+
+Release bars
+------------
+
+In the same build, moved to commit 1d718be (no design, flow or sign-off
+file changed since dabbbc7), each level was run again with ``--release``
+into a folder of its own (``--out build/signoff/rel_LEVEL``), so that the
+reports above stay as the array levels read them:
+
+================ ======== ======================================= ==========
+level            cores    verdict with the release bars           time
+================ ======== ======================================= ==========
+sod_tile_eco     14       SIGNOFF PASS, 29 checks, 5 N/A          12 min
+sod_tile         8        SIGNOFF PASS, 28 checks, 6 N/A          18 min
+sod_array        8        SIGNOFF PASS, 31 checks, 3 N/A          34 min
+================ ======== ======================================= ==========
+
+The two runs at 8 cores shared the machine with a CI run. Figures as above
+(ECO tile +56.3 / +5.6 ps, 5.31 mW; tile +56.7 / +5.7 ps; array
++107.3 / +4.9 ps, 89.10 mW). sod_array_eco was not run with ``--release``:
+the bars fail any open item, and its frozen item is open on the 'tool:' row.
