@@ -156,6 +156,7 @@ $(eval $(call final_equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS),so
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/eco.mk
+-include flow/grade.mk
 
 # Project checks on the final layouts
 # Every check first fails on its own bad inputs. A check that fails is a listed miss, not a

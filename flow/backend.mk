@@ -19,27 +19,27 @@ TILE_FINAL_VIEW_FILES := $(TILE_FINAL_VIEWS)/sod_tile.lef \
 # Backend stages of one level: $(1) level, $(2) results, $(3) netlist, $(4) run-time SDC,
 # $(5) block views, $(6) environment
 define backend_stages
-$(2)/5_cts.inputs: $(2)/4_place.odb $(2)/4_place.def $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl \
-	$(FLOW_DIR)/$(1)/cts.tcl FORCE
+$(2)/5_cts.inputs: $(2)/4_place.odb $(2)/4_place.def $(4) $(5) $(COMMON_SCRIPTS) $(call level_settings,$(1)) \
+	$(FLOW_DIR)/$(call level_scripts,$(1))/cts.tcl FORCE
 	$$(write_stamp)
-$(2)/6_route.inputs: $(2)/5_cts.odb $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl \
-	$(FLOW_DIR)/$(1)/route.tcl FORCE
+$(2)/6_route.inputs: $(2)/5_cts.odb $(4) $(5) $(COMMON_SCRIPTS) $(call level_settings,$(1)) \
+	$(FLOW_DIR)/$(call level_scripts,$(1))/route.tcl FORCE
 	$$(write_stamp)
-$(2)/7_final.inputs: $(2)/6_route.odb $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl \
-	$(FLOW_DIR)/$(1)/finish.tcl FORCE
+$(2)/7_final.inputs: $(2)/6_route.odb $(4) $(5) $(COMMON_SCRIPTS) $(call level_settings,$(1)) \
+	$(FLOW_DIR)/$(call level_scripts,$(1))/finish.tcl FORCE
 	$$(write_stamp)
 
 $(2)/5_cts.odb: $(2)/5_cts.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
-	  $(PNR_BACKEND_RUN) -log $(2)/5_cts.log $(FLOW_DIR)/$(1)/cts.tcl
+	  $(PNR_BACKEND_RUN) -log $(2)/5_cts.log $(FLOW_DIR)/$(call level_scripts,$(1))/cts.tcl
 	@test -s $$@
 $(2)/6_route.odb: $(2)/6_route.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
-	  $(PNR_BACKEND_RUN) -log $(2)/6_route.log $(FLOW_DIR)/$(1)/route.tcl
+	  $(PNR_BACKEND_RUN) -log $(2)/6_route.log $(FLOW_DIR)/$(call level_scripts,$(1))/route.tcl
 	@test -s $$@
 $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_final.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
-	  $(PNR_BACKEND_RUN) -log $(2)/7_final.log $(FLOW_DIR)/$(1)/finish.tcl
+	  $(PNR_BACKEND_RUN) -log $(2)/7_final.log $(FLOW_DIR)/$(call level_scripts,$(1))/finish.tcl
 	@for file in $(2)/7_final.odb $(2)/final.def $(2)/final.v $(2)/final.spef; do test -s $$$$file || { echo "no $$$$file"; exit 1; }; done
 
 endef
@@ -69,18 +69,18 @@ $(eval $(call backend_stages,sod_tile,$(TILE_PNR),$(TILE_NETLIST),$(TILE_PNR)/so
 $(eval $(call gds_stage,sod_tile,$(TILE_PNR),$(TILE_PNR)/final.def,,))
 
 # Tile views for the top from a final layout, one session a corner: $(1) results, $(2) views,
-# $(3) netlist
+# $(3) netlist, $(4) level (default sod_tile), $(5) functional SDC (default the released one)
 define tile_views_stage
-$(2)/sod_tile.sdc: $(TILE_SDC)
+$(2)/sod_tile.sdc: $(or $(5),$(TILE_SDC))
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 	@! grep -q 'set_driving_cell' $$@
 $(2)/views.inputs: $(1)/7_final.odb $(2)/sod_tile.sdc $(COMMON_SCRIPTS) \
-	$(FLOW_DIR)/sod_tile/settings.tcl $(FLOW_DIR)/sod_tile/finish.tcl FORCE
+	$(call level_settings,$(or $(4),sod_tile)) $(FLOW_DIR)/sod_tile/finish.tcl FORCE
 	$$(write_stamp)
 $(2)/sod_tile.lef $(foreach corner,SS TT FF,$(2)/sod_tile_$(corner).lib) &: $(2)/views.inputs
 	for corner in SS TT FF; do \
-	  env LEVEL=sod_tile RESULTS=$(1) VIEWS=$(2) NETLIST=$(3) CORNER=$$$$corner \
+	  env LEVEL=$(or $(4),sod_tile) RESULTS=$(1) VIEWS=$(2) NETLIST=$(3) CORNER=$$$$corner \
 	    SDC=$(2)/sod_tile.sdc $(PNR_BACKEND_RUN) -log $(2)/views_$$$$corner.log \
 	    $(FLOW_DIR)/sod_tile/finish.tcl || exit 1; \
 	done

@@ -36,12 +36,12 @@ $(ECO_SOURCE)/stamp: $(ECO_SOURCE).sha
 eco-source: $(ECO_SOURCE)/stamp
 
 # Synthesis of the patched copy
-# $(call eco_synth_stage,LEVEL,OUT_DIR)
+# $(call eco_synth_stage,LEVEL,OUT_DIR[,SOURCE_DIR])
 define eco_synth_stage
-$(2)/$(1).v: $(ECO_SOURCE)/stamp $(SYNTH_SCRIPT)
+$(2)/$(1).v: $(or $(3),$(ECO_SOURCE))/stamp $(SYNTH_SCRIPT)
 	@mkdir -p $$(@D)
 	@echo "synthesis of the patched $(1) into $(2)"
-	@( $$(call synth_run_in,$(ECO_SOURCE),$(1),rtl/sod_pkg.sv,$(2)) ) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@( $$(call synth_run_in,$(or $(3),$(ECO_SOURCE)),$(1),rtl/sod_pkg.sv,$(2)) ) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	@$$(call synth_unapplied,$(2)/synth.log) || { echo "a constraint of $(1) was not applied"; rm -f $$@; exit 1; }
 	@$$(call synth_summary,$(2)/synth.log)
 endef

@@ -34,28 +34,34 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# Scripts of a level
+# A speed grade of a level runs the stage scripts of the level it grades (LEVEL_SCRIPTS_NAME),
+# with settings of its own that read the graded level's settings first.
+level_scripts = $(or $(LEVEL_SCRIPTS_$(1)),$(1))
+level_settings = $(FLOW_DIR)/$(1)/settings.tcl $(filter-out $(FLOW_DIR)/$(1)/settings.tcl,$(FLOW_DIR)/$(call level_scripts,$(1))/settings.tcl)
+
 # Stage rules of one level: $(1) level, $(2) results, $(3) netlist, $(4) run-time SDC,
 # $(5) block views, which the floorplan, placement and report read, $(6) environment
 define level_stages
-$(2)/1_floorplan.inputs: $(3) $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl FORCE
+$(2)/1_floorplan.inputs: $(3) $(4) $(5) $(COMMON_SCRIPTS) $(call level_settings,$(1)) $(FLOW_DIR)/$(call level_scripts,$(1))/floorplan.tcl FORCE
 	$$(write_stamp)
-$(2)/2_scan.inputs: $(2)/1_floorplan.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/scan.tcl FORCE
+$(2)/2_scan.inputs: $(2)/1_floorplan.odb $(COMMON_SCRIPTS) $(call level_settings,$(1)) $(FLOW_DIR)/$(call level_scripts,$(1))/scan.tcl FORCE
 	$$(write_stamp)
-$(2)/3_pdn.inputs: $(2)/2_scan.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/pdn.tcl FORCE
+$(2)/3_pdn.inputs: $(2)/2_scan.odb $(COMMON_SCRIPTS) $(call level_settings,$(1)) $(FLOW_DIR)/$(call level_scripts,$(1))/pdn.tcl FORCE
 	$$(write_stamp)
-$(2)/4_place.inputs: $(2)/3_pdn.odb $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/place.tcl FORCE
+$(2)/4_place.inputs: $(2)/3_pdn.odb $(4) $(5) $(COMMON_SCRIPTS) $(call level_settings,$(1)) $(FLOW_DIR)/$(call level_scripts,$(1))/place.tcl FORCE
 	$$(write_stamp)
-$(2)/5_report.inputs: $(2)/4_place.odb $(4) $(5) $(COMMON_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/report.tcl FORCE
+$(2)/5_report.inputs: $(2)/4_place.odb $(4) $(5) $(COMMON_SCRIPTS) $(call level_settings,$(1)) $(FLOW_DIR)/$(call level_scripts,$(1))/report.tcl FORCE
 	$$(write_stamp)
 
 $(2)/%.odb: $(2)/%.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
-	  $(PNR_RUN) -log $(2)/$$*.log $(FLOW_DIR)/$(1)/$$(STAGE_SCRIPT_$$*).tcl
+	  $(PNR_RUN) -log $(2)/$$*.log $(FLOW_DIR)/$(call level_scripts,$(1))/$$(STAGE_SCRIPT_$$*).tcl
 	@test -s $$@
 
 $(2)/reports/4_place_summary.txt: $(2)/5_report.inputs
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS=$(2) NETLIST=$(3) SDC=$(4) $(6) \
-	  $(PNR_RUN) -log $(2)/5_report.log $(FLOW_DIR)/$(1)/report.tcl
+	  $(PNR_RUN) -log $(2)/5_report.log $(FLOW_DIR)/$(call level_scripts,$(1))/report.tcl
 	@test -s $$@
 endef
 

@@ -1,22 +1,8 @@
-# Modes, port budgets and listed structures of sod_array, for the release and the ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sod_array.func.sdc"]
+# Shift mode, port drivers and listed structures of sod_array, for the release, the ECO and the 1.2 GHz grade
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sod_array.shift.sdc"]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.476]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "*"
@@ -29,12 +15,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched during placement"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets of the two domains, each synchronized in its own domain"
-
 [[allow]]
 what = "latch"
 names = ["u_clk_chain_lockup*", "u_cfg_chain_lockup*"]
@@ -44,6 +24,12 @@ reason = "lock-up latches at the scan chain outputs, transparent while the clock
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register is wider than 24 bits (WINDOW_LENGTH), so write data bits 31 to 24 are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two domains, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"

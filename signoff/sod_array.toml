@@ -1,4 +1,4 @@
-include = ["signoff/sod_array.limits.toml", "signoff/sod_array.bumps.toml", "signoff/sod_array.common.toml"]
+include = ["signoff/sod_array.limits.toml", "signoff/sod_array.bumps.toml", "signoff/sod_array.func.toml", "signoff/sod_array.common.toml"]
 design = "designs/sod_array.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/sod_tile.limits.toml", "signoff/sod_tile.common.toml"]
+include = ["signoff/sod_tile.limits.toml", "signoff/sod_tile.func.toml", "signoff/sod_tile.common.toml"]
 design = "designs/sod_tile.json"
 
 [files]

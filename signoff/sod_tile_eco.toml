@@ -1,4 +1,4 @@
-include = ["signoff/sod_tile.limits.toml", "signoff/sod_tile.common.toml", "signoff/sod_tile_eco.frozen.toml"]
+include = ["signoff/sod_tile.limits.toml", "signoff/sod_tile.func.toml", "signoff/sod_tile.common.toml", "signoff/sod_tile_eco.frozen.toml"]
 design = "designs/sod_tile_eco.json"
 
 [files]

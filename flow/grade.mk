@@ -1,0 +1,91 @@
+# The 1.2 GHz grade of release 1.1
+#
+# The grade implements the patched RTL of release 1.1 (the released RTL with eco/llr_rounding.patch)
+# again with clk at 833 ps, in the released outline and die with the released pins. Its levels,
+# sod_tile_1200 and sod_array_1200, run the released stage scripts with settings of their own
+# (flow/sod_tile_1200, flow/sod_array_1200) and the constraints constraints/*_1200.func.sdc.
+# The shift mode is the released one.
+
+GRADE := build/grade_1200
+GRADE_SOURCE := $(GRADE)/src
+G_TILE := build/sod_tile_1200
+G_TILE_SYNTH := $(G_TILE)/synth
+G_TILE_PNR := $(G_TILE)/pnr
+G_TILE_VIEWS := $(G_TILE)/views
+G_TILE_FINAL_VIEWS := $(G_TILE_PNR)/views
+G_ARRAY := build/sod_array_1200
+G_ARRAY_SYNTH := $(G_ARRAY)/synth
+G_ARRAY_PNR := $(G_ARRAY)/pnr
+G_TILE_SDC := constraints/sod_tile_1200.func.sdc
+G_ARRAY_SDC := constraints/sod_array_1200.func.sdc
+
+LEVEL_SCRIPTS_sod_tile_1200 := sod_tile
+LEVEL_SCRIPTS_sod_array_1200 := sod_array
+
+.PHONY: grade-source grade-synth place-1200 views-1200 route-1200 finish-1200 finish-tile-1200 \
+	finish-array-1200
+
+# Sources: the patched copy, with the grade's functional constraints in place of the released
+# ones, since synthesis reads constraints/LEVEL.func.sdc of the tree it runs in
+$(GRADE_SOURCE)/stamp: $(ECO_SOURCE)/stamp $(G_TILE_SDC) $(G_ARRAY_SDC)
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/constraints $(GRADE_SOURCE)/
+	cp $(G_TILE_SDC) $(GRADE_SOURCE)/constraints/sod_tile.func.sdc
+	cp $(G_ARRAY_SDC) $(GRADE_SOURCE)/constraints/sod_array.func.sdc
+	touch $@
+grade-source: $(GRADE_SOURCE)/stamp
+
+$(eval $(call eco_synth_stage,sod_tile,$(G_TILE_SYNTH),$(GRADE_SOURCE)))
+$(eval $(call eco_synth_stage,sod_array,$(G_ARRAY_SYNTH),$(GRADE_SOURCE)))
+grade-synth: $(G_TILE_SYNTH)/sod_tile.v $(G_ARRAY_SYNTH)/sod_array.v
+
+# Run-time constraints
+$(G_TILE_PNR)/sod_tile.sdc: $(G_TILE_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+$(G_TILE_VIEWS)/sod_tile.sdc: $(G_TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+$(G_ARRAY_PNR)/sod_array.sdc: $(G_ARRAY_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Tile to placement, its views for the top's floorplan and placement, one session a corner
+$(eval $(call level_stages,sod_tile_1200,$(G_TILE_PNR),$(G_TILE_SYNTH)/sod_tile.v,$(G_TILE_PNR)/sod_tile.sdc,,))
+
+$(G_TILE_VIEWS)/views.inputs: $(G_TILE_PNR)/4_place.odb $(G_TILE_VIEWS)/sod_tile.sdc $(COMMON_SCRIPTS) \
+	$(call level_settings,sod_tile_1200) $(FLOW_DIR)/sod_tile/views.tcl FORCE
+	$(write_stamp)
+G_TILE_VIEW_FILES := $(G_TILE_VIEWS)/sod_tile.lef $(foreach corner,$(TILE_CORNERS),$(G_TILE_VIEWS)/sod_tile_$(corner).lib)
+$(G_TILE_VIEW_FILES) &: $(G_TILE_VIEWS)/views.inputs
+	for corner in $(TILE_CORNERS); do \
+	  env LEVEL=sod_tile_1200 RESULTS=$(G_TILE_PNR) VIEWS=$(G_TILE_VIEWS) NETLIST=$(G_TILE_SYNTH)/sod_tile.v CORNER=$$corner \
+	    SDC=$(G_TILE_VIEWS)/sod_tile.sdc $(PNR_RUN) -log $(G_TILE_VIEWS)/views_$$corner.log \
+	    $(FLOW_DIR)/sod_tile/views.tcl || exit 1; \
+	done
+	@for view in $(G_TILE_VIEW_FILES); do test -s $$view || { echo "no $$view"; exit 1; }; done
+
+# Top to placement
+$(eval $(call level_stages,sod_array_1200,$(G_ARRAY_PNR),$(G_ARRAY_SYNTH)/sod_array.v,$(G_ARRAY_PNR)/sod_array.sdc,\
+	$(G_TILE_VIEW_FILES),BLOCK_LEFS=$(G_TILE_VIEWS)/sod_tile.lef BLOCK_LIBS=$(G_TILE_VIEWS)/sod_tile_SS.lib))
+
+.PRECIOUS: $(G_TILE_PNR)/%.inputs $(G_ARRAY_PNR)/%.inputs $(G_TILE_PNR)/%.odb $(G_ARRAY_PNR)/%.odb
+
+# Tile backend, GDS and final views
+$(eval $(call backend_stages,sod_tile_1200,$(G_TILE_PNR),$(G_TILE_SYNTH)/sod_tile.v,$(G_TILE_PNR)/sod_tile.sdc,,))
+$(eval $(call gds_stage,sod_tile,$(G_TILE_PNR),$(G_TILE_PNR)/final.def,,))
+$(eval $(call tile_views_stage,$(G_TILE_PNR),$(G_TILE_FINAL_VIEWS),$(G_TILE_SYNTH)/sod_tile.v,sod_tile_1200,$(G_TILE_SDC)))
+G_TILE_FINAL_VIEW_FILES := $(G_TILE_FINAL_VIEWS)/sod_tile.lef \
+	$(foreach corner,SS TT FF,$(G_TILE_FINAL_VIEWS)/sod_tile_$(corner).lib)
+
+# Top backend on the tile's final views, and its GDS with the tile's
+$(eval $(call backend_stages,sod_array_1200,$(G_ARRAY_PNR),$(G_ARRAY_SYNTH)/sod_array.v,$(G_ARRAY_PNR)/sod_array.sdc,\
+	$(G_TILE_FINAL_VIEW_FILES),BLOCK_LEFS=$(G_TILE_FINAL_VIEWS)/sod_tile.lef BLOCK_VIEWS=$(G_TILE_FINAL_VIEWS)))
+$(eval $(call gds_stage,sod_array,$(G_ARRAY_PNR),$(G_ARRAY_PNR)/final.def,$(G_TILE_FINAL_VIEW_FILES),$(G_TILE_PNR)/final.gds))
+
+place-1200: $(G_TILE_PNR)/reports/4_place_summary.txt $(G_ARRAY_PNR)/reports/4_place_summary.txt
+views-1200: $(G_TILE_VIEW_FILES)
+finish-tile-1200: $(G_TILE_PNR)/final.gds $(G_TILE_PNR)/final.v $(G_TILE_PNR)/final.spef $(G_TILE_FINAL_VIEW_FILES)
+finish-array-1200: $(G_ARRAY_PNR)/final.gds $(G_ARRAY_PNR)/final.v $(G_ARRAY_PNR)/final.spef
+route-1200: $(G_TILE_PNR)/6_route.odb $(G_ARRAY_PNR)/6_route.odb
+finish-1200: finish-tile-1200 finish-array-1200
