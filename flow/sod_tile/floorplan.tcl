@@ -87,6 +87,10 @@ set engine_x1 [expr {$core_x1 - max($east_strip, [sites_for [fence_share $member
 set engine_width [expr {$engine_x1 - $engine_x0}]
 set engine_0_y [expr {$north_y - [rows_for [fence_share $members engine_0] $engine_width]}]
 set engine_1_y [expr {$core_y0 + [rows_for [fence_share $members engine_1] $engine_width]}]
+# A speed grade keeps the released fence edges, since the edge pins follow them
+if {[info exists released_fences]} {
+  lassign $released_fences north_y engine_x0 engine_x1 engine_0_y engine_1_y
+}
 if {$engine_1_y >= $engine_0_y} {
   error "the engine fences overlap"
 }

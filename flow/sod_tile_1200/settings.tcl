@@ -2,3 +2,8 @@
 # The grade keeps the released outline, regions, pins, grid and scan chains, and runs the
 # released stage scripts. Only the settings below differ.
 source [file join [file dirname [file dirname [file normalize [info script]]]] sod_tile settings.tcl]
+
+# Regions
+# The released fence edges (north band, engine columns, engine 0 bottom, engine 1 top, in um), which
+# place the edge pins where release 1.1 has them
+set released_fences {186.84 2.484 27.864 120.96 65.88}
