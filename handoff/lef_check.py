@@ -18,6 +18,7 @@ SUPPLY_LAYER = "M6"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 OBSTRUCTION_LAYERS = [f"M{index}" for index in range(1, 7)]
 METAL = re.compile(r"^M(\d+)$")
+TOLERANCE = 0.0005  # um, half the 1 nm grid
 
 
 class Lef:
@@ -121,11 +122,75 @@ def in_units(rects, units):
     return sorted((layer, tuple(round(value * units) for value in rect)) for layer, rect in rects)
 
 
-def check(lef_path, def_path):
+def close(first, second):
+    return len(first) == len(second) and all(abs(a - b) <= TOLERANCE for a, b in zip(first, second))
+
+
+def same_shapes(shapes, others):
+    left = list(others)
+    for layer, rect in shapes:
+        for index, (other_layer, other_rect) in enumerate(left):
+            if other_layer == layer and close(rect, other_rect):
+                del left[index]
+                break
+        else:
+            return False
+    return not left
+
+
+def pin_difference(name, pin, other):
+    """What differs between a pin and the reference's pin of that name, or None."""
+    found = [f"{field} {pin[field]}, reference {other[field]}"
+             for field in ("direction", "use") if pin[field] != other[field]]
+    if len(pin["shapes"]) != len(other["shapes"]):
+        found.append(f"{len(pin['shapes'])} rectangles, reference {len(other['shapes'])}")
+    elif not same_shapes(pin["shapes"], other["shapes"]):
+        found.append("rectangles")
+    return f"{name} {', '.join(found)}" if found else None
+
+
+def compare(lef, reference, item):
+    names = ", ".join(lef.macros) or "none"
+    reference_names = ", ".join(reference.macros) or "none"
+    same = lef.macros == reference.macros and lef.macro_class == reference.macro_class
+    item(f"macro {names}, class {lef.macro_class}"
+         f"{' equal the reference' if same else f', reference {reference_names}, class {reference.macro_class}'}",
+         same)
+
+    for label, ours, theirs, form in [("size", lef.size, reference.size, "{0:.3f} x {1:.3f}"),
+                                      ("origin", lef.origin, reference.origin, "{0:g} {1:g}")]:
+        same = close(ours, theirs)
+        item(f"{label} {form.format(*ours)}"
+             f"{' equals the reference' if same else ', reference ' + form.format(*theirs)}", same)
+
+    # A pin counts as a supply when either side gives it USE POWER or GROUND.
+    supplies = {name for abstract in (lef, reference) for name, pin in abstract.pins.items()
+                if pin["use"] in ("POWER", "GROUND")}
+    for kind in ("signal", "supply"):
+        names = {name for name in set(lef.pins) | set(reference.pins) if (name in supplies) == (kind == "supply")}
+        missing = sorted(name for name in names if name not in lef.pins)
+        extra = sorted(name for name in names if name not in reference.pins)
+        differ = [difference for name in sorted(names - set(missing) - set(extra))
+                  if (difference := pin_difference(name, lef.pins[name], reference.pins[name]))]
+        equal = len(names) - len(missing) - len(extra) - len(differ)
+        text = f"{kind} pins: {equal} of {len(names)} equal the reference"
+        if differ:
+            text += f", {len(differ)} differ ({'; '.join(differ[:3])})"
+        if missing:
+            text += f", {len(missing)} missing from the LEF ({', '.join(missing[:3])})"
+        if extra:
+            text += f", {len(extra)} not in the reference ({', '.join(extra[:3])})"
+        item(text, equal == len(names))
+
+
+def check(lef_path, def_path, reference_path=None):
     lef = Lef(lef_path)
+    reference = Lef(reference_path) if reference_path else None
+    if reference and reference.size is None:
+        raise CheckError(f"{reference_path}: no SIZE")
     layout = handoff_db.Def(def_path)
     pins = layout.pins()
-    print(f"inputs: {lef_path}, {def_path}")
+    print(f"inputs: {lef_path}, {def_path}" + (f", reference {reference_path}" if reference else ""))
     passed = True
 
     def item(text, ok):
@@ -213,6 +278,10 @@ def check(lef_path, def_path):
                if rect[0] < lef.origin[0] or rect[1] < lef.origin[1] or rect[2] > lef.size[0] or rect[3] > lef.size[1]]
     item(f"OBS rectangles past the outline: {len(outside)}{' (' + outside[0] + ')' if outside else ''}  expected 0",
          not outside)
+
+    # Reference abstract
+    if reference:
+        compare(lef, reference, item)
     return passed
 
 
@@ -276,6 +345,17 @@ def self_test():
         broken.write_text((folder / "good.lef").read_text().replace("  CLASS BLOCK ;", "  CLASS BLOCK ;\n  DENSITY 1 ;"))
         cases.append(("unparsed line", ["--lef", broken, "--def", folder / "tile.def"], 1))
         cases.append(("missing DEF", ["--lef", folder / "good.lef", "--def", folder / "none.def"], 1))
+
+        # Against a reference abstract
+        for label, reference, expected in [
+            ("same as itself", "good", 0),
+            ("reference pin moved 0.1 um", "moved", 1),
+            ("reference with an extra pin", "extra", 1),
+            ("reference SIZE off by 0.054 um", "size", 1),
+            ("missing reference", "none", 1),
+        ]:
+            arguments = ["--lef", folder / "good.lef", "--def", folder / "tile.def"]
+            cases.append((label, arguments + ["--same-as", folder / f"{reference}.lef"], expected))
         return handoff_db.run_cases(Path(__file__), cases)
 
 
@@ -283,12 +363,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", default=ROOT / "build/sod_tile/pnr/views/sod_tile.lef", type=Path)
     parser.add_argument("--def", dest="def_path", default=ROOT / "build/sod_tile/pnr/final.def", type=Path)
+    parser.add_argument("--same-as", dest="reference", type=Path, metavar="REFERENCE_LEF",
+                        help="also require this abstract's macro, size and pins")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
     try:
-        passed = check(args.lef, args.def_path)
+        passed = check(args.lef, args.def_path, args.reference)
     except (CheckError, OSError, ValueError) as error:
         print(f"{NAME}: FAIL, cannot run: {error}")
         return 1
