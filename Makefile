@@ -116,33 +116,35 @@ $(eval $(call equiv_stage,sod_array,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS)))
 .PHONY: equiv-final equiv-final-self-test
 REFERENCE_SOURCES := $(PACKAGE) $(filter-out $(PACKAGE),$(RTL))
 
-# $(call final_equiv_stage,LEVEL,CLOCKS,EXTRA_KEY,BLACK_BOXES)
+# $(call final_equiv_stage,LEVEL,CLOCKS,EXTRA_KEY,BLACK_BOXES[,TOP,SOURCES])
+# LEVEL names the folder under build/ and TOP the module (default LEVEL), and SOURCES the RTL of
+# the reference (default the released RTL).
 define final_equiv_stage
-$(eval $(call input_stamp,$(BUILD)/$(1)/final_equiv/reference.sha,$(call equiv_reference_run,$(1),$(4),$(REFERENCE_SOURCES),REFERENCE),$(SYNTH_VERSION),$(REFERENCE_SOURCES)))
-$(BUILD)/$(1)/final_equiv/$(1).ref.v: $(BUILD)/$(1)/final_equiv/reference.sha
-	@$(call equiv_reference_run,$(1),$(4),$(REFERENCE_SOURCES),$$@) > $$(@D)/reference.log 2>&1 || { tail -5 $$(@D)/reference.log; exit 1; }
+$(eval $(call input_stamp,$(BUILD)/$(1)/final_equiv/reference.sha,$(call equiv_reference_run,$(or $(5),$(1)),$(4),$(or $(6),$(REFERENCE_SOURCES)),REFERENCE),$(SYNTH_VERSION),$(or $(6),$(REFERENCE_SOURCES))))
+$(BUILD)/$(1)/final_equiv/$(or $(5),$(1)).ref.v: $(BUILD)/$(1)/final_equiv/reference.sha
+	@$(call equiv_reference_run,$(or $(5),$(1)),$(4),$(or $(6),$(REFERENCE_SOURCES)),$$@) > $$(@D)/reference.log 2>&1 || { tail -5 $$(@D)/reference.log; exit 1; }
 
-$(BUILD)/$(1)/final_equiv/$(1).v: $(BUILD)/$(1)/pnr/final.v $(EQUIV_NETLIST_SCRIPT)
+$(BUILD)/$(1)/final_equiv/$(or $(5),$(1)).v: $(BUILD)/$(1)/pnr/final.v $(EQUIV_NETLIST_SCRIPT)
 	@mkdir -p $$(@D)
 	@$(call equiv_netlist_copy,$$<,$$@)
 
-$(eval $(call input_stamp,$(BUILD)/$(1)/final_equiv/equiv.sha,$(call equiv_run,final_equiv/equiv.yaml),$(EQUIV) --version; $(call equiv_job,$(1),$(2),$(3),final_equiv/$(1).ref.v,final_equiv/$(1).v,final_equiv/equiv.json),$(BUILD)/$(1)/final_equiv/$(1).v $(BUILD)/$(1)/final_equiv/$(1).ref.v $(BUILD)/$(1)/synth/$(1).ref.v.boxes))
+$(eval $(call input_stamp,$(BUILD)/$(1)/final_equiv/equiv.sha,$(call equiv_run,final_equiv/equiv.yaml),$(EQUIV) --version; $(call equiv_job,$(or $(5),$(1)),$(2),$(3),final_equiv/$(or $(5),$(1)).ref.v,final_equiv/$(or $(5),$(1)).v,final_equiv/equiv.json),$(BUILD)/$(1)/final_equiv/$(or $(5),$(1)).v $(BUILD)/$(1)/final_equiv/$(or $(5),$(1)).ref.v $(BUILD)/$(1)/synth/$(or $(5),$(1)).ref.v.boxes))
 $(BUILD)/$(1)/final_equiv/equiv.txt: $(BUILD)/$(1)/final_equiv/equiv.sha
 	@echo "equivalence of the routed $(1)"
 	@rm -f $$@
-	@$(call equiv_job,$(1),$(2),$(3),final_equiv/$(1).ref.v,final_equiv/$(1).v,final_equiv/equiv.json) > $$(@D)/equiv.yaml
+	@$(call equiv_job,$(or $(5),$(1)),$(2),$(3),final_equiv/$(or $(5),$(1)).ref.v,final_equiv/$(or $(5),$(1)).v,final_equiv/equiv.json) > $$(@D)/equiv.yaml
 	@cd $$(realpath $(BUILD))/$(1) && $(call equiv_run,final_equiv/equiv.yaml) > final_equiv/equiv.log 2>&1 || { tail -5 final_equiv/equiv.log; exit 1; }
 	@$(call equiv_verdict,$$(@D)/equiv.log) > $$@ || { echo "no verdict in $$(@D)/equiv.log"; exit 1; }
 	@cat $$@
 equiv-final: $(BUILD)/$(1)/final_equiv/equiv.txt
 
 # The same job on a copy with one gate changed has to end in a difference.
-$(BUILD)/$(1)/final_equiv/bad/equiv.txt: $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/final_equiv/$(1).ref.v $(EQUIV_NETLIST_SCRIPT) FORCE
+$(BUILD)/$(1)/final_equiv/bad/equiv.txt: $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/final_equiv/$(or $(5),$(1)).ref.v $(EQUIV_NETLIST_SCRIPT) FORCE
 	@echo "equivalence of the routed $(1) with one gate changed"
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	@$(call equiv_netlist_copy,$$<,$$(@D)/$(1).v,$(EQUIV_BAD_GATE))
-	@$(call equiv_job,$(1),$(2),$(3),final_equiv/$(1).ref.v,final_equiv/bad/$(1).v,final_equiv/bad/equiv.json) > $$(@D)/equiv.yaml
+	@$(call equiv_netlist_copy,$$<,$$(@D)/$(or $(5),$(1)).v,$(EQUIV_BAD_GATE))
+	@$(call equiv_job,$(or $(5),$(1)),$(2),$(3),final_equiv/$(or $(5),$(1)).ref.v,final_equiv/bad/$(or $(5),$(1)).v,final_equiv/bad/equiv.json) > $$(@D)/equiv.yaml
 	@cd $$(realpath $(BUILD))/$(1) && ! $(call equiv_run,final_equiv/bad/equiv.yaml) > final_equiv/bad/equiv.log 2>&1 || { echo "the changed gate passed"; exit 1; }
 	@$(call equiv_differs,$$(@D)/equiv.log) || { tail -5 $$(@D)/equiv.log; echo "no difference found in $$(@D)/equiv.log"; exit 1; }
 	@$(call equiv_verdict,$$(@D)/equiv.log) | tee $$@
@@ -182,35 +184,47 @@ checks-self-test:
 	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing --self-test
 
+# Checks of one build of the array
+# $(call array_checks,LOGS,TILE_PNR,ARRAY_PNR,TILE_LEF,TILE_SYNTH,ARRAY_SYNTH,TIMER_ENV,FUNC_SDC,WORK)
+# TILE_PNR holds the tile's final DEF, netlist and placement, TILE_LEF its final abstract, and
+# TIMER_ENV the netlists, parasitics and views of the flat timing checks, which read FUNC_SDC in
+# the functional mode and the released shift SDC in shift mode.
+define array_checks
+	@mkdir -p $(1)
+	$(call own_check,floorplan,$(MAKE) check-floorplan CHECK_TILE_DEF=$(2)/final.def CHECK_ARRAY_DEF=$(3)/final.def CHECK_TILE_LEF=$(4))
+	$(call own_check,vt_share,python3 checks/vt_share.py --tile $(2)/final.def --array $(3)/final.def | tee $(1)/vt_share.log)
+	$(call own_check,hold_buffers,python3 checks/hold_buffers.py --inputs $(2)/final.def $(3)/final.def | tee $(1)/hold_buffers.log)
+	$(call own_check,cell_census,python3 checks/cell_census.py --tile-def $(2)/final.def --array-def $(3)/final.def \
+	  --tile-netlist $(2)/final.v --array-netlist $(3)/final.v --tile-lef $(4) \
+	  | tee $(1)/cell_census.log)
+	$(call own_check,clock_gating,python3 checks/clock_gating.py --tile $(2)/final.def --array $(3)/final.def \
+	  --tile-lef $(4) | tee $(1)/clock_gating.log)
+	$(call own_check,scan_chains,python3 checks/scan_chains.py --tile $(2)/final.def --array $(3)/final.def \
+	  --tile-lef $(4) | tee $(1)/scan_chains.log)
+	$(call own_check,reset_sim,RESET_SIM_DIR=$(9)/reset_sim TILE_NETLIST=$(strip $(5)) ARRAY_NETLIST=$(strip $(6)) \
+	  bash checks/reset_sim/run.sh | tee $(1)/reset_sim.log)
+	$(call own_check,scan_shift,SCAN_SHIFT_DIR=$(9)/scan_shift TILE_NETLIST=$(2)/final.v TILE_DEF=$(2)/4_place.def \
+	  TILE_LEF=$(4) ARRAY_NETLIST=$(3)/final.v bash checks/scan_shift/run.sh | tee $(1)/scan_shift.log)
+	$(call own_check,bumps,python3 flow/sod_array/bumps.py $(3)/final.def | diff -q - signoff/sod_array.bumps.toml)
+	$(call own_check,tile_wires,python3 checks/tile_wires.py --array $(3)/final.def --tile-lef $(4) \
+	  --tile-def $(2)/final.def | tee $(1)/tile_wires.log)
+	$(foreach mode,func shift,$(foreach corner,SS FF,
+	$(call own_check,flat_timing,$(7) SDC=$(if $(filter func,$(mode)),$(8),constraints/sod_array.shift.sdc) CHECK_WORK=$(9)/timing \
+	  bash checks/timing.sh flat_timing $(corner) $(mode) | tee $(1)/flat_timing_$(mode)_$(corner).log)))
+	$(foreach corner,SS FF,
+	$(call own_check,clock_skew,$(7) SDC=$(8) CHECK_WORK=$(9)/timing bash checks/timing.sh clock_skew $(corner) \
+	  | tee $(1)/clock_skew_$(corner).log))
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,
+	$(call own_check,view_timing,$(7) SDC=$(if $(filter func,$(mode)),$(8),constraints/sod_array.shift.sdc) CHECK_WORK=$(9)/timing \
+	  bash checks/timing.sh view_timing $(corner) $(mode) | tee $(1)/view_timing_$(mode)_$(corner).log)))
+endef
+
+RELEASE_TIMER_ENV := TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(TILE_PNR)/final.v TILE_SPEF=$(TILE_PNR)/final.spef \
+	ARRAY_NETLIST=$(ARRAY_PNR)/final.v ARRAY_SPEF=$(ARRAY_PNR)/final.spef TILE_VIEWS=$(TILE_FINAL_VIEWS)
+
 checks: checks-self-test finish-tile finish-array
-	@mkdir -p $(CHECK_LOGS)
-	$(call own_check,floorplan,$(MAKE) check-floorplan)
-	$(call own_check,vt_share,python3 checks/vt_share.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def | tee $(CHECK_LOGS)/vt_share.log)
-	$(call own_check,hold_buffers,python3 checks/hold_buffers.py --inputs $(FINAL_DEFS) | tee $(CHECK_LOGS)/hold_buffers.log)
-	$(call own_check,cell_census,python3 checks/cell_census.py --tile-def $(TILE_PNR)/final.def --array-def $(ARRAY_PNR)/final.def \
-	  --tile-netlist $(TILE_PNR)/final.v --array-netlist $(ARRAY_PNR)/final.v --tile-lef $(TILE_FINAL_LEF) \
-	  | tee $(CHECK_LOGS)/cell_census.log)
-	$(call own_check,clock_gating,python3 checks/clock_gating.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def \
-	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/clock_gating.log)
-	$(call own_check,scan_chains,python3 checks/scan_chains.py --tile $(TILE_PNR)/final.def --array $(ARRAY_PNR)/final.def \
-	  --tile-lef $(TILE_FINAL_LEF) | tee $(CHECK_LOGS)/scan_chains.log)
-	$(call own_check,reset_sim,bash checks/reset_sim/run.sh | tee $(CHECK_LOGS)/reset_sim.log)
-	$(call own_check,scan_shift,bash checks/scan_shift/run.sh | tee $(CHECK_LOGS)/scan_shift.log)
-	$(call own_check,bumps,python3 flow/sod_array/bumps.py $(ARRAY_PNR)/final.def | diff -q - signoff/sod_array.bumps.toml)
-	$(call own_check,tile_wires,python3 checks/tile_wires.py --array $(ARRAY_PNR)/final.def --tile-lef $(TILE_FINAL_LEF) \
-	  --tile-def $(TILE_PNR)/final.def | tee $(CHECK_LOGS)/tile_wires.log)
-	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing SS | tee $(CHECK_LOGS)/flat_timing_SS.log)
-	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing FF | tee $(CHECK_LOGS)/flat_timing_FF.log)
-	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing SS shift | tee $(CHECK_LOGS)/flat_timing_shift_SS.log)
-	$(call own_check,flat_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing FF shift | tee $(CHECK_LOGS)/flat_timing_shift_FF.log)
-	$(call own_check,clock_skew,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew SS | tee $(CHECK_LOGS)/clock_skew_SS.log)
-	$(call own_check,clock_skew,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew FF | tee $(CHECK_LOGS)/clock_skew_FF.log)
-	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing SS | tee $(CHECK_LOGS)/view_timing_SS.log)
-	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing TT | tee $(CHECK_LOGS)/view_timing_TT.log)
-	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF | tee $(CHECK_LOGS)/view_timing_FF.log)
-	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing SS shift | tee $(CHECK_LOGS)/view_timing_shift_SS.log)
-	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing TT shift | tee $(CHECK_LOGS)/view_timing_shift_TT.log)
-	$(call own_check,view_timing,TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh view_timing FF shift | tee $(CHECK_LOGS)/view_timing_shift_FF.log)
+	$(call array_checks,$(CHECK_LOGS),$(TILE_PNR),$(ARRAY_PNR),$(TILE_FINAL_LEF),$(TILE_SYNTH)/sod_tile.v,\
+	  $(ARRAY_SYNTH)/sod_array.v,$(RELEASE_TIMER_ENV),constraints/sod_array.func.sdc,$(BUILD)/checks)
 
 # Project checks on the ECO'd array
 # The top's released layout with the ECO tile's netlist, parasitics and views: the top's own
@@ -248,16 +262,24 @@ checks-eco: checks-self-test eco-self-test eco
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+# The 1.2 GHz grade takes flags of its own, so that the release bars (--release) can apply to the
+# grade alone while the ECO top stays open on its listed 'tool:' item.
+SIGNOFF_1200_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-tile signoff-array signoff-tile-eco signoff-array-eco
-signoff: checks
+.PHONY: signoff signoff-tile signoff-array signoff-tile-eco signoff-array-eco signoff-1200 signoff-tile-1200 \
+	signoff-array-1200
+signoff: checks checks-1200
 	$(MAKE) equiv-final-self-test equiv-final
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-array
 	$(MAKE) checks-eco
 	$(MAKE) signoff-tile-eco
 	$(MAKE) signoff-array-eco
+	$(MAKE) signoff-1200
+signoff-1200:
+	$(MAKE) signoff-tile-1200
+	$(MAKE) signoff-array-1200
 signoff-tile: finish-tile
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_tile
 signoff-array: finish-array
@@ -266,6 +288,10 @@ signoff-tile-eco: eco-tile
 	$(SIGNOFF) run signoff/sod_tile_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_tile_eco
 signoff-array-eco: eco-array
 	$(SIGNOFF) run signoff/sod_array_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sod_array_eco
+signoff-tile-1200: finish-tile-1200
+	$(SIGNOFF) run signoff/sod_tile_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_1200_FLAGS) --out $(SIGNOFF_OUT)/sod_tile_1200
+signoff-array-1200: finish-array-1200
+	$(SIGNOFF) run signoff/sod_array_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_1200_FLAGS) --out $(SIGNOFF_OUT)/sod_array_1200
 
 # Hand-off views
 # The top's GDS holds the tiles. The tile goes with its abstract and a timing view per corner,
@@ -280,7 +306,7 @@ HANDOFF_GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # $(call handoff_check,LOGS,NAME,COMMAND)
 handoff_check = $(3) 2>&1 | tee $(1)/$(2).log || true
 
-.PHONY: handoff handoff-1.0 handoff-self-test
+.PHONY: handoff handoff-1.0 handoff-1200 handoff-self-test
 handoff-self-test:
 	$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash handoff/netlist_load.sh --self-test
@@ -288,14 +314,18 @@ handoff-self-test:
 	$(PYTHON) handoff/liberty_check.py --self-test
 	$(PYTHON) handoff/manifest.py --self-test
 
-# $(call handoff_stage,TARGET,FOLDER,TILE_PNR,TILE_VIEWS,ARRAY_GDS,TILE_REPORT,ARRAY_REPORT,STAND_INS)
-# STAND_INS: level=log of the own check that stands in for a level's open 'tool:' items
+# $(call handoff_stage,TARGET,FOLDER,TILE_PNR,TILE_VIEWS,ARRAY_GDS,TILE_REPORT,ARRAY_REPORT,STAND_INS[,ARRAY_PNR,GRADE,REFERENCE_LEF])
+# STAND_INS: level=log of the own check that stands in for a level's open 'tool:' items. A grade
+# (GRADE 1200) takes its own functional SDCs and the released shift SDCs, and its tile abstract
+# must equal REFERENCE_LEF in size and pins.
 define handoff_stage
-$(1)_COPIES := sod_array/sod_array.gds=$(5) sod_array/sod_array.v=$(ARRAY_PNR)/final.v \
-	sod_array/sod_array.spef=$(ARRAY_PNR)/final.spef \
+$(1)_ARRAY_PNR := $(or $(9),$(ARRAY_PNR))
+$(1)_COPIES := sod_array/sod_array.gds=$(5) sod_array/sod_array.v=$$($(1)_ARRAY_PNR)/final.v \
+	sod_array/sod_array.spef=$$($(1)_ARRAY_PNR)/final.spef \
 	sod_tile/sod_tile.gds=$(3)/final.gds sod_tile/sod_tile.v=$(3)/final.v sod_tile/sod_tile.spef=$(3)/final.spef \
 	$$(foreach view,sod_tile.lef $$(foreach corner,SS TT FF,sod_tile_$$(corner).lib),sod_tile/$$(view)=$(4)/$$(view)) \
-	$$(foreach level,sod_tile sod_array,$$(foreach mode,func shift,$$(level)/$$(level).$$(mode).sdc=constraints/$$(level).$$(mode).sdc))
+	$$(foreach level,sod_tile sod_array,$$(foreach mode,func shift,\
+	  $$(level)/$$(level).$$(mode).sdc=constraints/$$(level)$$(if $$(filter func,$$(mode)),$(if $(10),_$(10))).$$(mode).sdc))
 $(1)_REPORTS := sod_tile=$(strip $(6)) sod_array=$(strip $(7))
 $(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, ,$$(copy))))
 	@for report in $$($(1)_REPORTS); do \
@@ -305,10 +335,11 @@ $(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, 
 	@for copy in $$($(1)_COPIES); do cp $$$${copy#*=} $(2)/$$$${copy%%=*} || exit 1; done
 	@echo "$$(words $$($(1)_COPIES)) files copied into $(2)"
 	$$(call handoff_check,$(2)/logs,gds_readback,$$(HANDOFF_GDS_PYTHON) handoff/gds_readback.py --gds $(2)/sod_array/sod_array.gds \
-	  --array-def $(ARRAY_PNR)/final.def --tile-def $(3)/final.def)
+	  --array-def $$($(1)_ARRAY_PNR)/final.def --tile-def $(3)/final.def)
 	$$(call handoff_check,$(2)/logs,netlist_load,TIMER="$$(PNR_TIMER_RUN)" TILE_NETLIST=$(2)/sod_tile/sod_tile.v \
 	  ARRAY_NETLIST=$(2)/sod_array/sod_array.v bash handoff/netlist_load.sh)
-	$$(call handoff_check,$(2)/logs,lef_check,$$(PYTHON) handoff/lef_check.py --lef $(2)/sod_tile/sod_tile.lef --def $(3)/final.def)
+	$$(call handoff_check,$(2)/logs,lef_check,$$(PYTHON) handoff/lef_check.py --lef $(2)/sod_tile/sod_tile.lef --def $(3)/final.def \
+	  $(if $(11),--same-as $(11)))
 	$$(call handoff_check,$(2)/logs,liberty_check,$$(PYTHON) handoff/liberty_check.py --views $(2)/sod_tile \
 	  --lef $(2)/sod_tile/sod_tile.lef)
 	$$(PYTHON) handoff/manifest.py --handoff $(2) --logs $(2)/logs --signoff-command "$$(SIGNOFF)" \
@@ -320,6 +351,9 @@ $(eval $(call handoff_stage,handoff,$(BUILD)/handoff,$(ECO_TILE_PNR),$(ECO_TILE_
 	$(SIGNOFF_OUT)/sod_tile_eco/report.json,$(SIGNOFF_OUT)/sod_array_eco/report.json,sod_array=$(ECO_CHECK_LOGS)/top_unchanged.log))
 $(eval $(call handoff_stage,handoff-1.0,$(BUILD)/handoff_1.0,$(TILE_PNR),$(TILE_FINAL_VIEWS),$(ARRAY_PNR)/final.gds,\
 	$(SIGNOFF_OUT)/sod_tile/report.json,$(SIGNOFF_OUT)/sod_array/report.json))
+$(eval $(call handoff_stage,handoff-1200,$(BUILD)/handoff_1200,$(G_TILE_PNR),$(G_TILE_FINAL_VIEWS),$(G_ARRAY_PNR)/final.gds,\
+	$(SIGNOFF_OUT)/sod_tile_1200/report.json,$(SIGNOFF_OUT)/sod_array_1200/report.json,,$(G_ARRAY_PNR),1200,\
+	$(ECO_TILE_VIEWS)/sod_tile.lef))
 
 # Continuous integration
 # The layout groups of the sign-off command fail on an unconstrained endpoint, a constraint
@@ -327,19 +361,23 @@ $(eval $(call handoff_stage,handoff-1.0,$(BUILD)/handoff_1.0,$(TILE_PNR),$(TILE_
 # slack, unless signoff/pending lists the item.
 LAYOUT_GROUPS := placement,macros,grid,routing,parasitics,corners,slack,clocks,constrained,sdc,exceptions,electrical
 
-.PHONY: ci ci-model ci-function ci-function-tile ci-function-array ci-flow ci-layout ci-layout-tile \
-	ci-layout-array ci-layout-eco ci-early
+.PHONY: ci ci-model ci-function ci-function-tile ci-function-array ci-function-1200 ci-flow ci-layout ci-layout-tile \
+	ci-layout-array ci-layout-eco ci-layout-1200 ci-early ci-early-1200
 # The function checks of both levels run beside the flow. Their bench builds hold one core
-# each for minutes, so the tile's checks get 3 cores and the array's 7, next to the router's 8.
-# The array's checks take about 5 minutes and its fault check 5 more, within the flow's 11;
-# its mutant check (8 minutes at 7 cores) is left to make signoff. The layout groups of both
-# levels and the early groups then run together, on the databases that ci-flow built.
+# each for minutes, so the tile's checks get 3 cores, the array's 7 and the grade's bench 2, next
+# to the router's 8. The array's checks take about 5 minutes and its fault check 5 more, within
+# the flow's time; its mutant check (8 minutes at 7 cores) and the grade's mutants and coverage
+# are left to make signoff. The layout groups of every level and the early groups then run
+# together, on the databases that ci-flow built.
 CI_TILE_CORES ?= $(SIGNOFF_CORES)
 CI_ARRAY_CORES ?= $(SIGNOFF_CORES)
+CI_1200_CORES ?= $(SIGNOFF_CORES)
 
 ci: ci-model
-	$(MAKE) -j3 --output-sync=target ci-function-tile ci-function-array ci-flow CI_TILE_CORES=3 CI_ARRAY_CORES=7
-	$(MAKE) -j4 --output-sync=target ci-layout-tile ci-layout-array ci-layout-eco ci-early SIGNOFF_CORES=4
+	$(MAKE) -j4 --output-sync=target ci-function-tile ci-function-array ci-function-1200 ci-flow \
+	  CI_TILE_CORES=3 CI_ARRAY_CORES=7 CI_1200_CORES=2
+	$(MAKE) -j4 --output-sync=target ci-layout-tile ci-layout-array ci-layout-eco ci-layout-1200 ci-early ci-early-1200 \
+	  SIGNOFF_CORES=4
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -356,13 +394,21 @@ ci-function-tile:
 ci-function-array:
 	$(SIGNOFF) run signoff/sod_array.toml -j $(CI_ARRAY_CORES) --only lock,design,bench,coverage,faults --out $(BUILD)/signoff/ci_array_function
 
+# The grade's bench at its own period, on the patched RTL
+ci-function-1200: eco-source
+	$(SIGNOFF) run signoff/sod_array_1200.toml -j $(CI_1200_CORES) --only lock,bench --out $(BUILD)/signoff/ci_1200_function
+
 # The flow's own stages run one at a time.
 ci-flow:
 	$(MAKE) -j1 synth equiv check-sdc place
 	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
 	$(MAKE) -j1 route finish-tile finish-array
+	$(MAKE) -j1 place-1200
+	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile_1200=$(G_TILE_PNR)/reports/4_place_summary.txt sod_array_1200=$(G_ARRAY_PNR)/reports/4_place_summary.txt)
+	$(MAKE) -j1 finish-1200
 	$(MAKE) -j1 equiv-final-self-test equiv-final
 	$(MAKE) -j1 checks
+	$(MAKE) -j1 checks-1200
 	$(MAKE) -j1 eco-self-test eco
 
 ci-layout: ci-layout-tile ci-layout-array
@@ -377,6 +423,15 @@ ci-layout-array:
 ci-layout-eco:
 	$(SIGNOFF) run signoff/sod_tile_eco.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS),frozen --out $(BUILD)/signoff/ci_tile_eco_layout
 	$(SIGNOFF) run signoff/sod_array_eco.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS),frozen --out $(BUILD)/signoff/ci_array_eco_layout
+
+# The grade's layout groups
+ci-layout-1200:
+	$(SIGNOFF) run signoff/sod_tile_1200.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_tile_1200_layout
+	$(SIGNOFF) run signoff/sod_array_1200.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_GROUPS) --out $(BUILD)/signoff/ci_array_1200_layout
+
+ci-early-1200:
+	$(SIGNOFF) run signoff/sod_tile_1200.toml -j $(SIGNOFF_CORES) --early $(G_TILE_PNR)/4_place.def --out $(BUILD)/signoff/ci_tile_1200_early
+	$(SIGNOFF) run signoff/sod_array_1200.toml -j $(SIGNOFF_CORES) --early $(G_ARRAY_PNR)/4_place.def --out $(BUILD)/signoff/ci_array_1200_early
 
 ci-early:
 	$(SIGNOFF) run signoff/sod_tile.toml -j $(SIGNOFF_CORES) --early $(BUILD)/sod_tile/pnr/4_place.def --out $(BUILD)/signoff/ci_tile_early

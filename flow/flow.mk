@@ -118,10 +118,14 @@ $(ARRAY_PNR)/array_small.png: $(ARRAY_PNR)/4_place.odb $(FLOW_DIR)/common/pictur
 	@test -s $@
 
 # Final levels against the floorplan
-# Utilization is judged on the routed layout, which holds the tree and every repair.
-check-floorplan: check-floorplan-self-test $(TILE_PNR)/final.def $(ARRAY_PNR)/final.def
-	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(TILE_PNR)/final.def --pending signoff/pending
-	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(ARRAY_PNR)/final.def \
-	  --block-lef $(TILE_PNR)/views/sod_tile.lef --pending signoff/pending
+# Utilization is judged on the routed layout, which holds the tree and every repair. A grade keeps
+# the released floorplan, so its layouts are judged against the released settings.
+CHECK_TILE_DEF ?= $(TILE_PNR)/final.def
+CHECK_ARRAY_DEF ?= $(ARRAY_PNR)/final.def
+CHECK_TILE_LEF ?= $(TILE_PNR)/views/sod_tile.lef
+check-floorplan: check-floorplan-self-test $(CHECK_TILE_DEF) $(CHECK_ARRAY_DEF)
+	$(PYTHON) checks/floorplan_check.py --level sod_tile --def $(CHECK_TILE_DEF) --pending signoff/pending
+	$(PYTHON) checks/floorplan_check.py --level sod_array --def $(CHECK_ARRAY_DEF) \
+	  --block-lef $(CHECK_TILE_LEF) --pending signoff/pending
 check-floorplan-self-test: $(TILE_PNR)/final.def
 	$(PYTHON) checks/floorplan_check.py --self-test

@@ -89,3 +89,22 @@ finish-tile-1200: $(G_TILE_PNR)/final.gds $(G_TILE_PNR)/final.v $(G_TILE_PNR)/fi
 finish-array-1200: $(G_ARRAY_PNR)/final.gds $(G_ARRAY_PNR)/final.v $(G_ARRAY_PNR)/final.spef
 route-1200: $(G_TILE_PNR)/6_route.odb $(G_ARRAY_PNR)/6_route.odb
 finish-1200: finish-tile-1200 finish-array-1200
+
+# Project checks on the grade's array, with the released floorplan and shift mode
+G_TIMER_ENV := TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(G_TILE_PNR)/final.v TILE_SPEF=$(G_TILE_PNR)/final.spef \
+	ARRAY_NETLIST=$(G_ARRAY_PNR)/final.v ARRAY_SPEF=$(G_ARRAY_PNR)/final.spef TILE_VIEWS=$(G_TILE_FINAL_VIEWS)
+
+.PHONY: checks-1200
+checks-1200: checks-self-test finish-1200
+	$(call array_checks,$(BUILD)/checks_1200/logs,$(G_TILE_PNR),$(G_ARRAY_PNR),$(G_TILE_FINAL_VIEWS)/sod_tile.lef,\
+	  $(G_TILE_SYNTH)/sod_tile.v,$(G_ARRAY_SYNTH)/sod_array.v,$(G_TIMER_ENV),$(G_ARRAY_SDC),$(BUILD)/checks_1200)
+
+# Equivalence of the grade's routed netlists with the patched RTL
+G_REFERENCE_SOURCES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(REFERENCE_SOURCES))
+$(G_REFERENCE_SOURCES): $(GRADE_SOURCE)/stamp ;
+$(G_TILE_SYNTH)/sod_tile.ref.v.boxes: $(G_TILE_SYNTH)/sod_tile.v
+	@test -s $@ || { echo "synthesis wrote no $@"; exit 1; }
+$(G_ARRAY_SYNTH)/sod_array.ref.v.boxes: $(G_ARRAY_SYNTH)/sod_array.v
+	@test -s $@ || { echo "synthesis wrote no $@"; exit 1; }
+$(eval $(call final_equiv_stage,sod_tile_1200,clk,,,sod_tile,$(G_REFERENCE_SOURCES)))
+$(eval $(call final_equiv_stage,sod_array_1200,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS),sod_tile,sod_array,$(G_REFERENCE_SOURCES)))
