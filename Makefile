@@ -179,6 +179,7 @@ checks-self-test:
 	python3 checks/scan_chains.py --self-test
 	python3 checks/tile_wires.py --self-test
 	python3 checks/placed_timing.py --self-test
+	python3 checks/bench_period.py --self-test
 	bash checks/reset_sim/run.sh --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh flat_timing --self-test
 	TIMER="$(PNR_TIMER_RUN)" bash checks/timing.sh clock_skew --self-test

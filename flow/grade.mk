@@ -98,6 +98,8 @@ G_TIMER_ENV := TIMER="$(PNR_TIMER_RUN)" TILE_NETLIST=$(G_TILE_PNR)/final.v TILE_
 checks-1200: checks-self-test finish-1200
 	$(call array_checks,$(BUILD)/checks_1200/logs,$(G_TILE_PNR),$(G_ARRAY_PNR),$(G_TILE_FINAL_VIEWS)/sod_tile.lef,\
 	  $(G_TILE_SYNTH)/sod_tile.v,$(G_ARRAY_SYNTH)/sod_array.v,$(G_TIMER_ENV),$(G_ARRAY_SDC),$(BUILD)/checks_1200)
+	$(call own_check,bench_period,python3 checks/bench_period.py designs/sod_array_1200.json designs/sod_tile_1200.json \
+	  | tee $(BUILD)/checks_1200/logs/bench_period.log)
 
 # Equivalence of the grade's routed netlists with the patched RTL
 G_REFERENCE_SOURCES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(REFERENCE_SOURCES))
