@@ -83,9 +83,11 @@ db89966   18 min   as 26160fd, with the array's fault check beside the flow
 1d718be   24 min   as db89966, beside two sign-off runs at 8 cores each
 ========= ======== ===========================================================
 
-At 26160fd the flow was the longest of the first phase, so dabbbc7 puts the
-array's fault check back beside it: ``--only mutants,faults`` at seven cores
-took 484 s for mutants and 291 s for faults, and only the fault check fits
-within the flow's time. The array's mutant check stays in ``make signoff``.
+In ``make ci`` the function checks run beside the flow, and the layout and
+early groups beside each other. At 26160fd the flow was the longest of the
+first phase, so dabbbc7 puts the array's fault check back beside it:
+``--only mutants,faults`` at seven cores took 484 s for mutants and 291 s
+for faults, and only the fault check fits within the flow's time. The
+array's mutant check stays in ``make signoff``.
 Both CI runs passed with exit 0; the two minutes between them are run to run
 spread, since db89966 runs more.

@@ -20,6 +20,10 @@ no item is open::
 ``make handoff`` then took 13 s and wrote a manifest that ends in
 ``verdict PASS`` (below).
 
+The whole ``make signoff`` took 62 minutes on this machine's 15 cores with
+``SIGNOFF_CORES=14``. A run on another 15-core machine took 97 minutes, so
+the time is not stable from machine to machine.
+
 The record
 ----------
 
@@ -122,11 +126,35 @@ judged. The manifest's last lines::
        has the checksum that its report recorded, and both reports pass
        with no group left out
 
-The manifest lists each file's size, SHA-256, build source, the flow stage
-and log that wrote it, and the sign-off run that read it. The views carry no
+The views are the array GDS with the 16 tiles merged in, the netlists of the
+top and the tile, the SPEF of both levels, the SDCs of both levels in
+``func`` and ``shift``, and the tile's LEF and Liberty at SS, TT and FF.
+doc/integration.rst tells chip integration how to use them. The manifest
+lists each file's size, SHA-256, build source, the flow stage and log that
+wrote it, and the sign-off run that read it. The views carry no
 ``operating_conditions`` group, only the nominal values, and the tile LEF's
 OBS also covers the threshold-implant layers, which the check reports and
 does not judge.
+
+What the release closes
+-----------------------
+
+Release 1.0 closes the specification with its schedule, derived budgets and
+final outlines, the interface, the review table (doc/design_review.rst), the
+bit-exact model and its cases, the RTL of both levels at full size, the
+testbench, constraints of both modes at both levels, synthesis, the
+floorplans, scan swap and stitching, placement, clock trees, routing and GDS
+of both levels, the tile's views at SS, TT and FF, each level's SPEF,
+equivalence of the synthesized and routed netlists with the RTL, flat timing
+and skew across the array, both tile-boundary results
+(runs/tile_boundary_1.rst), the project checks in checks/, the hand-off
+views with their checks and manifest, and the integration notes. The design
+is signed off, and signoff/pending is empty for its levels.
+
+The commits that followed ba4d4af, before the work on release 1.1, left the
+design and its layouts as they were. They changed only the README, doc/,
+runs/, the project checks (checks/ and their lines in the Makefile) and the
+script of the README picture.
 
 Not run or not checked
 ----------------------

@@ -17,6 +17,11 @@ then committed unchanged (commit 934b0aa). The commits after 640b63a change
 the CI recipe, the hand-off manifest and its make target (below), the
 simulator command of three testbench scripts, runs/ and the documents; the
 design, flow, constraints and sign-off configurations are those of 640b63a.
+Release 1.1 is the commit tagged ``v1.1``, whose design and layouts are
+those of 640b63a, and its figures are those of this run. Later commits also
+change the testbench's build, not what it runs. Its schedule check and its
+tests run in processes of their own, so it builds in about two minutes
+instead of twenty (runs/bench_build_1.rst).
 The run took 227 minutes (exit 0).
 
 The machine has 15 cores. Other runs shared it for part of the time (the
@@ -187,6 +192,16 @@ an hour and the mutant and fault checks about 25 minutes after it. Commit
 run before the release. (After the release: runs/bench_build_1.rst finds the
 cause of the slow bench build and gives CI at 18 minutes, and
 runs/signoff_plain_1.rst the sign-off without ``--record``.)
+
+What the release closes
+-----------------------
+
+Release 1.1 closes the ECO of the LLR rounding at the tile (SIGNOFF PASS with
+frozen and goals), the ECO'd array's flat timing, skew and tile-boundary
+results, and its hand-off. The ECO top is SIGNOFF OPEN on its frozen row
+alone, as a fault of the sign-off command with its stand-in passing, and at
+the release that row is the only one in signoff/pending. Everything that
+release 1.0 closes (runs/release_1.rst) stays closed.
 
 Not run or not checked
 ----------------------
