@@ -15,4 +15,10 @@ set_wire_rc -clock -layer M5
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# A grade's strip can knot beyond what detailed routing fills, while global routing reports no
+# overflow. A cut of global-route capacity makes it lead wires round the knot.
+if {[info exists global_route_adjustment]} {
+  set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+}
+
 route_level

@@ -2,3 +2,8 @@
 # The grade keeps the released die, regions, pins, grid and scan chains, and runs the released
 # stage scripts. Only the settings below differ.
 source [file join [file dirname [file dirname [file normalize [info script]]]] sod_array settings.tcl]
+
+# Routing
+# With the released settings the strip above tile 5 reached 130% of what detailed routing can fill
+# on global routes with no overflow, and detailed routing left 32 shorts on M4 and M6 there.
+set global_route_adjustment 0.3
