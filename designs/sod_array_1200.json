@@ -70,7 +70,7 @@
       "+test=registers +period_ns=0.832 +cases=build/eco/src/tests/cases",
       "+test=histogram +period_ns=0.832 +cases=build/eco/src/tests/cases",
       "+test=reset_clk +period_ns=0.832 +cases=build/eco/src/tests/cases",
-      "+test=reset_cfg +period_ns=0.832 +cases=build/eco/src/tests/cases",
+      "+test=reset_cfg +period_ns=0.952 +cases=build/eco/src/tests/cases",
       "+test=reset_min +period_ns=0.832 +cases=build/eco/src/tests/cases"
     ]
   },

@@ -870,3 +870,459 @@ and is made as an ECO on the layout of release 1.0. Its change to
 ``rtl/`` and the committed cases stay at release 1.0. The cases of release
 1.1 are generated in that copy. Ports, pins, latency, throughput, the register
 map and the histogram's logic are unchanged.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is release 1.1 implemented again with ``clk`` at 0.833 ns
+(1.2 GHz) at SS, 0.63 V, 100 C. Its levels, ``sod_tile_1200`` and
+``sod_array_1200``, build the RTL of release 1.1 (``rtl/`` with
+``eco/llr_rounding.patch``) and keep its ports, pins, tile outline of
+30.348 x 188.460 um, die of 542.16 x 194.40 um, latency of 66 cycles and 32
+symbols per cycle. ``cfg_clk`` stays at 4.0 ns, scan shift keeps the released
+mode at 5.0 ns, and the other implementation targets hold as given above.
+The latency is fixed, so no pipeline stage can be added, and every path class
+must close by synthesis at the new period, cell sizing, threshold voltage and
+the clock tree.
+
+Two bars of the sign-off command scale with the period. Throughput is
+32 / 0.833 = 38.42 GBd, against the goal of 38.4 GBd. The clocks check holds
+the registers on port paths within 5% of the period of their mean arrival,
+41.6 ps at 0.833 ns. The top measured 39.9 ps of 47.6 in an earlier sign-off
+(runs/signoff_final_1.rst), and release 1.1's top measures 43.6 ps at SS, set
+by the lock-up latch at the end of its ``clk`` chain (runs/plan_1200_1.rst).
+So the port stages and the tile's chain registers stay balanced to the mean,
+and useful skew is kept off them.
+
+Path classes at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.1 at 0.833 ns at SS with the released budgets, once as the
+routed tile alone and once as the whole array, flat, with the tile's
+parasitics in all 16 slots (runs/plan_1200_1.rst). In the tile 655 ends fail,
+all of them in the classes below. The last column gives how much earlier the
+capture clock arrives than the launch clock on the class's worst path, less
+the reconvergence credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile class (start to end)
+     - worst slack (ps)
+     - failing ends
+     - clock lead (ps)
+   * - LLR minimum tree (``u_llr.sum`` to ``u_llr.minimum_q``)
+     - -83.6
+     - 72
+     - 28.8
+   * - chain heads (``scan_in`` to the first scan flops, input delay 712 ps)
+     - -79.2
+     - 16
+     -
+   * - LLR rounding and reorder (``u_llr.minimum_q`` to the reorder pairs)
+     - -70.0
+     - 226
+     - 49.2
+   * - engine control (``post_valid`` to the backward state, ``pre_valid`` to
+       the forward state)
+     - -63.3, -56.8
+     - 32, 24
+     - 32.7, 27.2
+   * - compare-select loops (``step_first`` to the state of the backward
+       warm-up, forward, forward warm-up and backward units)
+     - -57.0, -51.9, -51.4, -38.1
+     - 64, 40, 56, 24
+     - 19.5, 25.6, 24.4, 19.9
+   * - store read into the LLR sums (``store_read_index`` to ``u_llr.sum``)
+     - -55.3
+     - 87
+     - 25.5
+   * - backward start (backward warm-up state to the backward state)
+     - -36.2
+     - 8
+     - 31.4
+   * - update bus (``level_write`` to its clock gate's enable, input delay
+       620 ps)
+     - -26.7
+     - 1
+     -
+   * - branch-metric inputs (``u_control.bd_sample`` and ``bw_sample``)
+     - -22.5, -1.1
+     - 4, 1
+     - 20.2, 24.6
+   * - lock-up latches to ``scan_out`` (output delay 250 ps)
+     - +33.1
+     - 0
+     -
+   * - LLR and sample chain pins, east (570 ps) and west (400 ps)
+     - +51.8, +127.5
+     - 0
+     -
+
+The logic classes need their whole deficit back, up to 84 ps, inside one
+cycle. The LLR minimum tree has 25 logic levels, 744 ps from the output of a
+sum register to the input of a minimum register. The rounding and reorder
+logic is the ECO's change, which was placed into release 1.0's routed tile
+without moving its neighbours, and the grade places it with the rest for the
+first time. Each compare-select loop is a one-cycle recursion whose start
+value the engine control selects, and the store read has no register ahead of
+it (see Forward-metric store), so none of these paths can be cut. On every
+worst path the capture clock arrives 32 to 62 ps before the launch clock, and
+the reconvergence credit returns only 13 to 25 ps of that. A tile tree
+balanced over the engines' registers can therefore win back the clock lead of
+the table, and synthesis, sizing and SLVT must give the rest. The most falls
+on the minimum tree, 55 ps or about 7% of its logic delay.
+
+The two budget classes close with the grade's budgets below. With them
+release 1.1's tile meets the chain heads by 32.8 ps and the update bus by
+43.3 ps at 0.833 ns, and its chain pins and lock-up latches keep at least
+40.1 ps.
+
+In the first trial of the grade (``build/sod_tile_1200`` and
+``build/sod_array_1200``, the flow's own figures, not sign-off's), synthesis
+at 0.833 ns gave the tile 21,090 cells and 2,877.5 um2 (release 1.1 20,741
+cells and 2,855.6 um2). The tile met setup by 51.3 ps after placement and,
+routed and extracted, by 28.4 ps at SS with hold met by 4.8 ps at FF. Its
+worst path is still in the LLR minimum tree, now with a clock lead of 18.9 ps.
+The top went from -21.5 ps after placement to +52.2 ps of setup and +5.9 ps
+of hold once routed.
+
+Flat timing sees the real paths between the levels, with the array's skew and
+derates. Hold does not depend on the period, except behind the lock-up
+latches, and meets everywhere at FF. Port budgets in this run are the
+released ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array class
+     - setup at SS (ps)
+     - failing ends
+     - hold at FF (ps)
+   * - histogram, decode to count
+     - -23.9
+     - 29 of 4,200
+     - +7.2
+   * - top ``clk`` chain, lock-up latch to ``scan_out[16]`` (200 ps)
+     - -18.7
+     - 1
+     - +424.1
+   * - tile 15's lock-up latches to ``scan_out`` (200 ps)
+     - +7.3
+     - 0
+     - +426.5
+   * - update bus, north strip to the tiles
+     - +84.4
+     - 0
+     - +68.0
+   * - east port stage, registers to ``out_*`` (420 ps)
+     - +103.7
+     - 0
+     - +2.7
+   * - reset, north strip to the tiles' ``rst``
+     - +104.4
+     - 0
+     - +87.0
+   * - scan hops between the tiles
+     - +109.8
+     - 0
+     - +445.6
+   * - ``scan_in`` to tile 0's chain heads (476 ps)
+     - +114.2
+     - 0
+     - +12.3
+   * - top ``clk`` chain, ``scan_in[16]`` to its first flop (476 ps)
+     - +146.9
+     - 0
+     - +6.6
+   * - west port stage, ``in_*`` to its registers (380 ps)
+     - +235.7
+     - 0
+     - +4.4
+   * - east port stage, tile 15 to its registers
+     - +316.8
+     - 0
+     - +19.8
+   * - command crossing into ``clk``, bounds of one period
+     - +359.6
+     - 0
+     - no hold check
+   * - west port stage, its registers to tile 0
+     - +381.2
+     - 0
+     - +64.3
+   * - LLR and sample hops between the tiles
+     - +417.4, +422.6
+     - 0
+     - +59.3, +60.9
+   * - register port, ``reg_*`` in and out (2.0 ns)
+     - +650.0, +1,662.0
+     - 0
+     - +23.5, +13.9
+   * - ``rst_n`` to its synchronizers, bound of one period
+     - +724.5
+     - 0
+     - no hold check
+   * - crossings into ``cfg_clk``, bounds of 4.0 ns
+     - +3,483.3
+     - 0
+     - no hold check
+
+The chain hops meet by more than 400 ps and the scan hops by 109.8 ps, so
+the hop budgets below decide how a hop is split between two tiles, not
+whether it meets. Two classes of the top fail. The histogram's stage from the
+decode to the count misses by 23.9 ps, which synthesis at 0.833 ns must take
+up. The top's ``clk`` chain ends in a lock-up latch clocked from a late branch
+of the east tap. It misses its ``scan_out`` budget by 18.7 ps at the
+released 200 ps and by 8.7 ps at the grade's 190 ps, and it is the register
+that sets the top's 43.6 ps of port spread. The grade's top must clock it
+from a branch near the mean arrival.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's budgets follow the rules of Tile budgets with a period of
+833 ps. A chain hop must be covered by
+
+``833 - 22 + 2 (channel) + 15 + 15 = 843 ps``
+
+and we give 350 ps to the input and 500 ps to the output, 850 ps in all, which
+leaves 7 ps spare. Inside the tile that is 311 ps from the clock edge to an
+east pin and 461 ps from a west pin to the register's setup. On release 1.1's
+layout at 0.833 ns the east pins settle at most 208 ps and the west pins 260
+ps after their tile's mean clock arrival, so both shares keep 90 ps or more of
+room. The minimum delays of -10 and -20 ps count only clock-to-Q, skew and
+derate, and they stay.
+
+``rst``, the update bus and ``tile_id`` have an input delay of 550 ps, which
+leaves the tile 261 ps from a north pin to its first register. The top keeps
+``833 - 22 - 261 - 120 - 15 = 415 ps`` for clock-to-Q, the buffered north
+wires and their fan-out to the 16 tiles, against 485 ps in the release.
+Release 1.1's top is slower than that. Its update bus takes 480 ps from the
+bus register's clock to tile 0's pin and arrives 580 ps after the mean clock
+arrival of tiles 0 and 15, and ``rst`` arrives 561 ps after tile 0's. The
+grade's top must therefore deliver the north signals about 30 ps sooner, by
+faster north wires or an earlier clock at the strip's registers. The flat
+path still meets by 84.4 ps, because the tile's own part of it is well under
+its 261 ps.
+
+In functional mode the chains carry no data, but the hops behind the lock-up
+latches, which open on the falling edge at 416.5 ps, are still timed. Their
+budgets are the project's own, since the requirements give none for the scan
+ports in this mode. An output delay of 243 ps gives the latch of tile *k*
+until the falling edge plus 151.5 ps to reach its pin
+(``833 - 22 - 243 = 416.5 + 151.5``). An input delay of 600 ps, the falling
+edge plus 183.5 ps, leaves tile *k* + 1 211 ps from its pin to setup at the
+first scan flop. The two add up to the 843 ps of a hop. The released input
+delay of 712 ps would leave only 99 ps inside the tile, too little for the
+chain heads, which hold the delay cells of the chain hold budget.
+
+At the top the ``scan_in`` ports of the ``clk`` chains have an input delay of
+416 ps, data that arrive at the falling edge, so the top keeps
+``600 - 416 = 184 ps`` from a port to tile 0's pin. Their ``scan_out`` ports
+have an output delay of 190 ps. A port must then settle by
+``833 - 22 - 190 = 621 ps``, the falling edge plus 204.5 ps, and tile 15's
+pin settles by the falling edge plus 151.5 ps, which leaves the top 53 ps
+from tile 15's pin to the port. The top's own ``clk`` chain has the same
+budgets, and the ``cfg_clk`` chain keeps its released ones.
+
+The top's other ports keep the budgets of the requirements (``in_*`` 380 ps,
+``out_*`` 420 ps, ``reg_*`` 2.0 ns on ``cfg_clk``, which stays asynchronous
+at 4.0 ns). They leave the top 431 ps from an ``in_*`` port to the west port
+registers and 391 ps from the east port registers' clock to an ``out_*``
+port. The bounds on ``rst_n`` and on the command crossing into ``clk`` are one
+``clk`` period, 833 ps, and those into ``cfg_clk`` stay at 4.0 ns. Shift mode
+keeps the released budgets of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins of the tile
+     - far end
+     - func min / max (ps)
+     - release (ps)
+   * - ``smp_in_*``, ``llr_in_*`` (input)
+     - chain register of tile *k* - 1, or the west port stage
+     - -10 / 350
+     - -10 / 400
+   * - ``smp_out_*``, ``llr_out_*`` (output)
+     - chain register of tile *k* + 1, or the east port stage
+     - -20 / 500
+     - -20 / 570
+   * - ``rst``, ``level_write``, ``level_index``, ``level_value``,
+       ``tile_id`` (input)
+     - reset and update-bus registers in the north strip, tie cells
+     - 0 / 550
+     - 0 / 620
+   * - ``scan_in`` (input)
+     - lock-up latch of tile *k* - 1, or the top's ``scan_in``
+     - 0 / 600
+     - 0 / 712
+   * - ``scan_out`` (output)
+     - first scan flop of tile *k* + 1, or the top's ``scan_out``
+     - 0 / 243
+     - 0 / 250
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of the top
+     - clock
+     - func min / max
+     - release
+   * - ``in_*`` (input)
+     - ``clk``
+     - 0 / 380 ps
+     - the same
+   * - ``out_*`` (output)
+     - ``clk``
+     - 0 / 420 ps
+     - the same
+   * - ``scan_in[15:0]``, ``scan_in[16]`` (input)
+     - ``clk``
+     - 0 / 416 ps
+     - 0 / 476 ps
+   * - ``scan_out[15:0]``, ``scan_out[16]`` (output)
+     - ``clk``
+     - 0 / 190 ps
+     - 0 / 200 ps
+   * - ``rst_n``, command crossing into ``clk``
+     - ``clk``
+     - at most 833 ps
+     - at most 952 ps
+   * - ``reg_*`` (both ways)
+     - ``cfg_clk``
+     - 0 / 2.0 ns
+     - the same
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``cfg_clk``
+     - 0 / 2.0 ns, 0 / 1.0 ns
+     - the same
+   * - ``cfg_rst_n``, crossings into ``cfg_clk``
+     - ``cfg_clk``
+     - at most 4.0 ns
+     - the same
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT stays the default cell, and SLVT goes only where a class needs it, within
+28% of the cells of each level and of the array. Release 1.1 uses SLVT for
+5.5% of the tile's cells, 4.8% of the top's and 5.4% of the array's, about
+half of it in clock gates and the tree behind them. With the grade's budgets
+638 ends of release 1.1's tile fail at 0.833 ns, and their worst paths hold
+2,484 cells. The 870 ends that miss a 30 ps margin have 3,162 cells on their
+worst paths, 281 of them SLVT already. If every one of them were swapped, the
+tile would have ``1,329 - 281 + 3,162 = 4,210`` SLVT cells, 17.3% of its
+24,287. The top has far fewer critical cells, so even then the array stays 10
+points under the limit. The first trial uses SLVT for 9.0% of the tile's
+cells, 9.7% of the top's and 9.1% of the array's.
+
+An SLVT cell of the kit has the footprint of its LVT twin, so a swap costs no
+area. It costs leakage, about 36 nW a cell at TT against 1.0 nW for LVT in
+release 1.1's tile, and 4,210 SLVT cells would leak about 0.17 mW a tile, 3%
+of its power.
+
+Cell growth
+~~~~~~~~~~~
+
+The routed tile of release 1.1 fills 66.8% of its 5,484 um2 core, with
+3,665 um2 of cells. The floorplan accepts up to 70%, 3,839 um2, so the
+outline can take about 174 um2 (3.2 points) more cells in each tile. Vt swaps
+draw nothing from it, and only upsizing, buffering and hold cells do. The
+first trial's routed tile holds 3,680 um2 (67.1%), 15 um2 of the 174. If the
+grade needs more, the outline and the die of the release no longer hold.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+The clock plan is the released one (see Clock trunk). The top's trunk runs
+along the north strip with one tap on each tile's ``clk`` pin, balanced
+against the insertion delay in the timing views of the grade's tile, and each
+tile builds its own tree from its north entry. The limits stay at 60 ps
+inside a tile and 120 ps across the array, and the budgets above count 15 ps
+between neighbours. Release 1.1 measures 43.1 ps inside a tile and 103.2 ps
+across the array at SS (runs/release_1_1.rst), with at most 12.1 ps between
+neighbouring tiles (runs/tile_boundary_1.rst), so a tree of the released
+shape keeps them.
+
+The shorter period adds three rules.
+
+- The registers on port paths stay within 41.6 ps of the mean arrival. In
+  the tile these are the chain registers, the north input registers and the
+  lock-up latches, which lie within 21.7 ps of the mean in release 1.1
+  (runs/plan_1200_1.rst). In the top they are the west and east port
+  registers and the lock-up latch of the ``clk`` chain, which must leave the
+  late branch that gives it 43.6 ps.
+- Useful skew stays off these registers. Inside the engines it would help
+  little, because consecutive stages fail together (the LLR sums, minimum and
+  reorder), so the tile's tree balances launch against capture instead. The
+  first trial's tile spreads its register clocks over 21.7 ps at SS, against
+  47.7 ps in release 1.1's tile (the flow's final reports).
+- Hold stays as planned, since it does not depend on the period. The
+  half-cycle scan hops keep about 416 ps of margin. SLVT speeds short paths
+  too, so hold repair grows where cells are swapped, within the 7% limit on
+  hold buffers.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 5.31 mW in each tile and 89.31 mW in the array at TT on the
+workload at 1.05 GHz (runs/signoff_plain_1.rst), and its static IR drop is
+0.32% in the tile and 1.54% in the top (see Power in the integration notes).
+Leakage is 0.072 mW of each tile and 0.047 mW of the top
+(runs/plan_1200_1.rst). The dynamic part scales with the frequency, by
+952 / 833 = 1.143. The static drop scales with the current, and so with the
+power at the same supply, grid and bump model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 at 1.05 GHz
+     - 1.2 GHz, frequency alone
+     - 1.2 GHz with the first trial's SLVT
+   * - power of a tile
+     - 5.31 mW
+     - 6.06 mW
+     - 6.09 mW
+   * - power of the array
+     - 89.31 mW
+     - 101.9 mW
+     - 102.4 mW
+   * - static IR drop in the tile (limit 1%)
+     - 0.32%
+     - 0.36%
+     - 0.36%
+   * - static IR drop in the top (limit 2%)
+     - 1.54%
+     - 1.76%
+     - 1.77%
+
+The top's drop is the bound. It reaches 2% at ``89.31 x 2 / 1.54 = 116 mW``,
+so the grade keeps about 14 mW for growth beyond the frequency, such as clock
+buffers, upsized cells and leakage. The worst cell of a tile then sees about
+2.1% of the supply, within the 3% per rail.
+
+Testbench period
+~~~~~~~~~~~~~~~~
+
+The testbench assumes that the edges of ``clk`` and ``cfg_clk`` never meet.
+It rounds the high time of ``clk`` to 1 ps, so at 0.833 ns ``clk`` would run
+416 ps low and 417 ps high. Since 833 and 4,000 have no common factor, its
+edges would then meet those of ``cfg_clk`` four times every 3.332 us, the first
+at 317.373 ns. The grade's runs therefore give ``+period_ns=0.832``, 0.12%
+faster than the constraints and within the 1% that sign-off allows. At
+0.832 ns every ``clk`` edge lies on a multiple of 416 ps and every ``cfg_clk``
+edge at 1,373 + 2,000k ps, and gcd(416, 2,000) = 16 does not divide 1,373, so
+no edge is shared and the nearest pair is 3 ps apart.
+
+Two runs keep the periods of the released designs. The levelchange run needs
+a ``cfg_clk`` edge inside one ``clk`` cycle of the acknowledge, which no
+period from 0.800 to 0.909 ns gives, and runs at 0.96 ns. The reset_cfg run
+starts a histogram window of 80 words and must read the status over
+``cfg_clk`` before the window ends. At 0.90 ns and faster the window ends
+first and the testbench stops the run as invalid, so it runs at 0.952 ns.
+Both periods share no edge with ``cfg_clk`` (gcd 80 and 4 against 1,373).
+``checks/bench_period.py`` repeats this for every run of a design and fails
+on a shared edge.
