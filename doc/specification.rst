@@ -1321,8 +1321,9 @@ Two runs keep the periods of the released designs. The levelchange run needs
 a ``cfg_clk`` edge inside one ``clk`` cycle of the acknowledge, which no
 period from 0.800 to 0.909 ns gives, and runs at 0.96 ns. The reset_cfg run
 starts a histogram window of 80 words and must read the status over
-``cfg_clk`` before the window ends. At 0.90 ns and faster the window ends
-first and the testbench stops the run as invalid, so it runs at 0.952 ns.
+``cfg_clk`` before the window ends. The testbench stops the run as invalid
+at 0.92 ns and faster (from 0.90 ns down because the window ends first), and
+it passes from 0.94 ns, so it runs at 0.952 ns.
 Both periods share no edge with ``cfg_clk`` (gcd 80 and 4 against 1,373).
 ``checks/bench_period.py`` repeats this for every run of a design and fails
 on a shared edge.

@@ -217,13 +217,44 @@ at 0.832 ns sees only the early one::
     bench levelchange: commit schedule: 10 commits exact at reg_ack, 1 of them would show an acknowledge a cycle early, 9 one a cycle late
     bench reset_min: commit schedule: 20 commits exact at reg_ack, 2 of them would show an acknowledge a cycle early, 0 one a cycle late
 
+The array's runs
+----------------
+
+The first sign-off of ``sod_array_1200`` (bench and gate-level simulation,
+all twelve runs at 0.832 ns except levelchange) passed eleven runs and failed
+reset_cfg on the RTL and on both netlists with the testbench's own validity
+check, not a miss of the design::
+
+    BENCH FAIL reset_cfg: bench: window over cfg_rst_n ended before the status read (clk edge 4714, cfg_clk edge 981, 3921.873 ns)
+
+The run opens a histogram window of 80 words and must reset the ``cfg_clk``
+domain and read the status before the window ends, which takes a fixed time
+in ``cfg_clk``. The same binary with ``+period_ns`` from 0.832 to 0.96 ns
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - reset_cfg
+   * - 0.832, 0.86, 0.88, 0.90 ns
+     - stopped: window over ``cfg_rst_n`` ended before the status read
+   * - 0.92 ns
+     - stopped: no traffic at the second ``cfg_rst_n``
+   * - 0.94, 0.952, 0.96 ns
+     - pass
+
+So reset_cfg keeps the released period of 0.952 ns in
+``designs/sod_array_1200.json``, where ``clk`` and ``cfg_clk`` share no edge
+(closest 1 ps). The testbench is locked, so this stays a listed weakness: to
+run reset_cfg at the grade's period, its window must outlast the reset and
+the status read, for example by a length in words that grows as the ``clk``
+period shrinks (80 words pass at 0.94 ns, so about 91 would be needed at 0.832 ns; not tried, since the testbench is locked).
+
 Not run
 -------
 
-The bench of ``sod_array_1200`` (12 runs) was not run, nor any other sign-off
-check of either level, such as gate-level simulation, coverage and mutants.
 Both clocks are set low in the first time step. From a start of zeros that is
 no transition, but sign-off's gate-level runs also start from all ones, where
-both clocks can fall at time 0. The released grade does the same, and the check
-does not judge time 0. ``checks/bench_period.py`` is not yet part of
-``make checks`` or of the table in ``checks/README.rst``.
+both clocks can fall at time 0. The released designs do the same, and the check
+does not judge time 0.
