@@ -252,6 +252,12 @@ proc route_level {} {
   # Extracted timing and repair
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   extract_parasitics -for_timing
+  # A grade counts its port budgets again from the mean clock arrival on extracted wires, as
+  # sign-off does. Read before routing, the tile's input hold read 5 ps better than sign-off's.
+  if {[info exists ::budgets_on_extracted_wires]} {
+    read_sdc $::env(SDC)
+    func_mode
+  }
   corner_slacks extracted
   puts "extracted: [limit_violations] slew and load violations"
   set routed_hold_margin $::hold_margin_routed
