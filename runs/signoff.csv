@@ -15,6 +15,22 @@ sod_array,synth_cells,16896
 sod_array,throughput_gbd,33.6134
 sod_array,timed_endpoints,32782
 sod_array,wire_length_um,184878
+sod_array_1200,bench_latency_cycles,66
+sod_array_1200,bench_symbols_per_cycle,32
+sod_array_1200,cell_area_um2,2797.2
+sod_array_1200,core_area_um2,102352
+sod_array_1200,die_area_um2,105396
+sod_array_1200,excepted_endpoints,720
+sod_array_1200,exceptions,30
+sod_array_1200,hold_slack_ns,0.005969
+sod_array_1200,max_delays_ns,9.833
+sod_array_1200,period_ns,0.833
+sod_array_1200,power_mw,96.8075
+sod_array_1200,setup_slack_ns,0.060362
+sod_array_1200,synth_cells,16993
+sod_array_1200,throughput_gbd,38.4154
+sod_array_1200,timed_endpoints,32782
+sod_array_1200,wire_length_um,193020
 sod_array_eco,bench_latency_cycles,66
 sod_array_eco,bench_symbols_per_cycle,32
 sod_array_eco,cell_area_um2,2722.28
@@ -45,6 +61,20 @@ sod_tile,setup_slack_ns,0.056727
 sod_tile,synth_cells,20754
 sod_tile,timed_endpoints,21052
 sod_tile,wire_length_um,135997
+sod_tile_1200,bench_latency_cycles,66
+sod_tile_1200,bench_symbols_per_cycle,32
+sod_tile_1200,cell_area_um2,3649.17
+sod_tile_1200,core_area_um2,5484.24
+sod_tile_1200,die_area_um2,5719.38
+sod_tile_1200,excepted_endpoints,0
+sod_tile_1200,exceptions,2
+sod_tile_1200,hold_slack_ns,0.003835
+sod_tile_1200,period_ns,0.833
+sod_tile_1200,power_mw,5.76151
+sod_tile_1200,setup_slack_ns,0.045366
+sod_tile_1200,synth_cells,21090
+sod_tile_1200,timed_endpoints,21052
+sod_tile_1200,wire_length_um,138925
 sod_tile_eco,bench_latency_cycles,66
 sod_tile_eco,bench_symbols_per_cycle,32
 sod_tile_eco,cell_area_um2,3614.09
