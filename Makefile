@@ -258,8 +258,9 @@ checks-eco: checks-self-test eco-self-test eco
 
 # Sign-off
 # Every level from a clean checkout to GDS, the project checks, then the sign-off command on the
-# tile and the top, one at a time. The top's run reads the tile's report when it starts, for
-# the levels check and each tile's power, so the tile must have passed first.
+# tile and the top of the grade, of release 1.0 and of the ECO, one at a time. The top's run reads
+# the tile's report when it starts, for the levels check and each tile's power, so the tile must
+# have passed first.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -272,12 +273,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 	signoff-array-1200
 signoff: checks checks-1200
 	$(MAKE) equiv-final-self-test equiv-final
+	$(MAKE) signoff-1200
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-array
 	$(MAKE) checks-eco
 	$(MAKE) signoff-tile-eco
 	$(MAKE) signoff-array-eco
-	$(MAKE) signoff-1200
 signoff-1200:
 	$(MAKE) signoff-tile-1200
 	$(MAKE) signoff-array-1200
