@@ -432,3 +432,68 @@ SPEF once for each instance, as the project's flat timing check does. Each
 timing view was written from the tile's SDC without a driving cell, so the
 clock pin's arc holds only the tile's own tree. The views agree with flat
 timing at the tile boundary within the figures in runs/tile_boundary_1.rst.
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.2 adds a speed grade of release 1.1 with ``clk`` at 0.833 ns
+(1.2 GHz, 38.4 GBd for each array). Its function, registers, latency, ports
+and pins are release 1.1's, and so are the tile's outline and the die, so the
+chip's floorplan does not change. The grade drops in by swapping the views
+and GDS of ``make handoff-1200`` for those of ``make handoff``. Its manifest
+holds the tile's LEF to release 1.1's in macro, size and every pin
+(``lef_check.py --same-as``), and the grade's top has the released die and
+the same 698 pins at the same places (compared on the routed DEFs,
+runs/grade_1200_1.rst). The budgets are derived in the specification (The 1.2 GHz
+grade) and the figures below come from the grade's sign-off and
+``make checks-1200`` (runs/grade_1200_1.rst).
+
+What differs for the chip:
+
+- Timing. The tile's Liberty views are the grade's, and the top's timing
+  closes at 0.833 ns. The port budgets of ``in_*`` (380 ps), ``out_*``
+  (420 ps) and ``reg_*`` (2.0 ns) keep their values, so the neighbours keep
+  119 ps less of the period. The ``clk`` chains' scan ports take 0 / 416 ps
+  in and 0 / 190 ps out in functional mode.
+- Clock. The mean register arrival after the ``clk`` pin is 398.8 ps at SS
+  and 257.7 ps at FF (release 1.1 396.5 and 256.1 ps), with register
+  arrivals from 366.6 to 466.5 ps at SS (99.8 ps of skew). The tiles' ``clk``
+  pins see 183.4 to 219.5 ps, and the two halves of the trunk differ by
+  29.7 ps between tiles 7 and 8 (12.1 ps in release 1.1). The paths between
+  the ports and the end tiles meet setup with +37.8 ps at SS and hold with
+  +5.7 ps at FF, flat.
+- Power and IR drop, at TT on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 at 1.05 GHz
+     - grade at 1.2 GHz
+   * - tile: clock / registers / logic / leakage
+     - 1.51 / 1.92 / 1.89 / 0.072 mW
+     - 1.65 / 2.06 / 2.05 / 0.079 mW
+   * - tile in all
+     - 5.31 mW
+     - 5.76 mW
+   * - top's own cells: clock / registers / logic / leakage
+     - 1.99 / 1.84 / 0.45 / 0.047 mW
+     - 2.10 / 1.96 / 0.57 / 0.053 mW
+   * - array in all (16 tiles and the top)
+     - 89.3 mW
+     - 96.8 mW
+   * - energy per symbol
+     - 2.66 pJ
+     - 2.52 pJ
+   * - static IR drop, tile / top
+     - 0.32% / 1.54%
+     - 0.15% / 0.99%
+
+Power is averaged over the workload run, which lasts 1,485 ns at 0.832 ns
+against 1,566 ns at 0.952 ns, and the run's energy rises by 2.8% (143.7
+against 139.8 nJ), so power rises by 8% rather than by the 14% of the
+frequency. Energy per symbol is the array's power over its symbol rate. The
+static drop of each level peaks at a clock buffer, so it follows the tree's
+placement more than the total current, and the grade's lower figures come
+from a different tree, not from less current. The two drops add, so the
+worst cell of a tile sees at most 1.14% of the supply.

@@ -206,3 +206,21 @@ FF, SLVT 8.7% of the tile's cells, 8.1% of the top's and 8.7% of the array's,
 hold buffers 3.46% and 4.21% of the cell area, 98.7% of the flops behind clock
 gates, the 18 scan chains and their shift simulation, utilization 67.5% in
 the tile and 67.5% in the top's regions, and the testbench's periods.
+
+The grade's top keeps the released die (542.16 x 194.40 um) and its 698
+pins with the same layers and places as release 1.1's: a one-off comparison of
+the PINS sections of the two routed DEFs (``build/sod_array/pnr/final.def``
+and ``build/sod_array_1200/pnr/final.def``) found no difference. It is not a
+committed check.
+
+Weaknesses of this build
+------------------------
+
+- The top's trunk reaches the tiles' ``clk`` pins 29.7 ps apart between
+  tiles 7 and 8, the two halves of the trunk (release 1.1 12.1 ps). The hop
+  budgets of the specification count 15 ps between neighbours. Flat timing of
+  that hop meets with +365.0 ps setup and the hops' hold with at least
+  +61.9 ps, so no path misses, but the assumption does not hold there.
+- The hold ECO's delay cells are chosen for tile 0's chain heads from a flat
+  run of this build. Another layout of the top can move the misses to other
+  pins, which ``make checks-1200`` then shows.
