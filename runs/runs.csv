@@ -47,3 +47,11 @@ array_route_5,2026-12-23,27b5b1c,sod_array,final,0.0,0.0,6.6,0,0,2890.8,67.7,
 tile_route_6,2026-12-24,cafd076,sod_tile,final,0.0,0.0,5.8,0,0,3660.1,66.7,
 array_route_6,2026-12-24,cafd076,sod_array,final,0.0,0.0,5.9,0,0,2805.8,65.8,
 eco_llr_rounding_1,2026-12-24,b390069,sod_tile,eco,0.0,0.0,5.6,0,0,3614.1,66.8,
+grade_1200_1,2026-12-25,b20e691,sod_tile_1200,final,0.0,0.0,4.8,0,0,3680.1,67.1,
+grade_1200_1,2026-12-25,b20e691,sod_array_1200,final,0.0,0.0,5.9,0,0,,,
+grade_1200_2,2026-12-25,c7d4aff,sod_tile_1200,final,0.0,0.0,6.0,0,0,,,
+grade_1200_2,2026-12-25,c7d4aff,sod_array_1200,route,,,,0,32,,,
+grade_1200_3,2026-12-25,c7d4aff,sod_array_1200,route,,,,0,95,,,
+grade_1200_4,2026-12-25,7efc24d,sod_array_1200,final,0.0,0.0,6.4,0,0,,,
+grade_1200_5,2026-12-25,9b907e1,sod_tile_1200,final,0.0,0.0,6.2,0,0,3649.2,67.5,24522
+grade_1200_6,2026-12-25,9b907e1,sod_array_1200,final,0.0,0.0,6.0,0,0,2797.2,67.5,20936
