@@ -871,6 +871,9 @@ and is made as an ECO on the layout of release 1.0. Its change to
 1.1 are generated in that copy. Ports, pins, latency, throughput, the register
 map and the histogram's logic are unchanged.
 
+Release 1.2 changes no RTL. Its 1.2 GHz grade builds release 1.1's patched
+copy again against its own constraints (see The 1.2 GHz grade).
+
 The 1.2 GHz grade
 -----------------
 
