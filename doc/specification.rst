@@ -1330,3 +1330,12 @@ it passes from 0.94 ns, so it runs at 0.952 ns.
 Both periods share no edge with ``cfg_clk`` (gcd 80 and 4 against 1,373).
 ``checks/bench_period.py`` repeats this for every run of a design and fails
 on a shared edge.
+
+Closure
+~~~~~~~
+
+Every class closed by physical design, so the grade needs no retiming and no
+second patch. Sign-off reads the grade's tile at +45.4 ps of setup at SS and
++3.8 ps of hold at FF and the top at +60.4 and +6.0 ps, and flat timing of
+the whole array at +37.8 and +5.7 ps. The runs that decided it, the classes
+before and after and the figures are in runs/grade_1200_1.rst.
