@@ -22,7 +22,7 @@ G_ARRAY_SDC := constraints/sod_array_1200.func.sdc
 LEVEL_SCRIPTS_sod_tile_1200 := sod_tile
 LEVEL_SCRIPTS_sod_array_1200 := sod_array
 
-.PHONY: grade-source grade-synth place-1200 views-1200 route-1200 finish-1200 finish-tile-1200 \
+.PHONY: picture-1200 grade-source grade-synth place-1200 views-1200 route-1200 finish-1200 finish-tile-1200 \
 	finish-array-1200
 
 # Sources: the patched copy, with the grade's functional constraints in place of the released
@@ -110,3 +110,11 @@ $(G_ARRAY_SYNTH)/sod_array.ref.v.boxes: $(G_ARRAY_SYNTH)/sod_array.v
 	@test -s $@ || { echo "synthesis wrote no $@"; exit 1; }
 $(eval $(call final_equiv_stage,sod_tile_1200,clk,,,sod_tile,$(G_REFERENCE_SOURCES)))
 $(eval $(call final_equiv_stage,sod_array_1200,clk cfg_clk,$(EQUIV_SEVERAL_CLOCKS),sod_tile,sod_array,$(G_REFERENCE_SOURCES)))
+
+# Picture of the grade's routed array
+$(G_ARRAY_PNR)/array_routed.png: $(G_ARRAY_PNR)/final.gds $(G_ARRAY_PNR)/final.def $(G_TILE_PNR)/final.def \
+	$(FLOW_DIR)/common/routed_picture.py
+	$(KLAYOUT) -zz -rd gds=$(G_ARRAY_PNR)/final.gds -rd array_def=$(G_ARRAY_PNR)/final.def \
+	  -rd tile_def=$(G_TILE_PNR)/final.def -rd image=$@ -rd width=1100 -r $(FLOW_DIR)/common/routed_picture.py
+	@test -s $@
+picture-1200: $(G_ARRAY_PNR)/array_routed.png
