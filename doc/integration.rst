@@ -450,8 +450,9 @@ grade) and the figures below come from the grade's sign-off and
 
 What differs for the chip:
 
-- Timing. The tile's Liberty views are the grade's, and the top's timing
-  closes at 0.833 ns. The port budgets of ``in_*`` (380 ps), ``out_*``
+- Timing. The tile's Liberty views are the grade's, with the tile's mean
+  register arrival 210 ps after its ``clk`` pin at SS (release 1.1 204 ps),
+  and the top's timing closes at 0.833 ns. The port budgets of ``in_*`` (380 ps), ``out_*``
   (420 ps) and ``reg_*`` (2.0 ns) keep their values, so the neighbours keep
   119 ps less of the period. The ``clk`` chains' scan ports take 0 / 416 ps
   in and 0 / 190 ps out in functional mode.
