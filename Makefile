@@ -406,7 +406,7 @@ ci-flow:
 	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile=$(BUILD)/sod_tile/pnr/reports/4_place_summary.txt sod_array=$(BUILD)/sod_array/pnr/reports/4_place_summary.txt)
 	$(MAKE) -j1 route finish-tile finish-array
 	$(MAKE) -j1 place-1200
-	$(call own_check,placed_timing,python3 checks/placed_timing.py sod_tile_1200=$(G_TILE_PNR)/reports/4_place_summary.txt sod_array_1200=$(G_ARRAY_PNR)/reports/4_place_summary.txt)
+	$(call own_check,placed_timing,python3 checks/placed_timing.py --period-ps 833 sod_tile_1200=$(G_TILE_PNR)/reports/4_place_summary.txt sod_array_1200=$(G_ARRAY_PNR)/reports/4_place_summary.txt)
 	$(MAKE) -j1 finish-1200
 	$(MAKE) -j1 equiv-final-self-test equiv-final
 	$(MAKE) -j1 checks

@@ -25,10 +25,10 @@ def read_summary(path):
     return figures
 
 
-def judge(level, path):
+def judge(level, path, period=PERIOD_PS):
     figures = read_summary(path)
     slack = figures["worst_setup_slack_ps"]
-    bar = -BAR_SHARE * PERIOD_PS
+    bar = -BAR_SHARE * period
     verdict = "PASS" if slack >= bar else "FAIL"
     print(f"{verdict} {level}: placed worst setup slack {slack:.1f} ps, bar {bar:.1f} ps")
     return slack >= bar
@@ -57,6 +57,7 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--period-ps", type=float, default=PERIOD_PS)
     parser.add_argument("summaries", nargs="*", help="LEVEL=PATH")
     args = parser.parse_args()
     if args.self_test:
@@ -68,7 +69,7 @@ def main():
     for item in args.summaries:
         level, _, path = item.partition("=")
         try:
-            passed &= judge(level, path)
+            passed &= judge(level, path, args.period_ps)
         except (OSError, ValueError) as error:
             print(f"FAIL {level}: {error}")
             passed = False
