@@ -329,7 +329,7 @@ $(1)_COPIES := sod_array/sod_array.gds=$(5) sod_array/sod_array.v=$$($(1)_ARRAY_
 	$$(foreach level,sod_tile sod_array,$$(foreach mode,func shift,\
 	  $$(level)/$$(level).$$(mode).sdc=constraints/$$(level)$$(if $$(filter func,$$(mode)),$(if $(10),_$(10))).$$(mode).sdc))
 $(1)_REPORTS := sod_tile=$(strip $(6)) sod_array=$(strip $(7))
-$(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, ,$$(copy))))
+$(1): handoff-self-test $$(foreach copy,$$($(1)_COPIES),$$(lastword $$(subst =, ,$$(copy)))) $(11)
 	@for report in $$($(1)_REPORTS); do \
 	  test -s $$$${report#*=} || { echo "no sign-off report of $$$${report%%=*} ($$$${report#*=}): run make signoff first"; exit 1; }; \
 	done
