@@ -1,5 +1,5 @@
 The 1.2 GHz grade: closing the tile and the top at 0.833 ns
-==========================================================
+===========================================================
 
 The grade implements release 1.1's RTL again with ``clk`` at 0.833 ns
 (specification, The 1.2 GHz grade). Its levels run the released stage
