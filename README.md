@@ -1,26 +1,24 @@
 # Gladex-SOD
 
 Gladex-SOD is a soft-output sequence detector for a PAM4 lane share of an
-optical module DSP, in ASAP7 at 1.05 GHz. It runs block-parallel max-log BCJR
-over a one-tap ISI channel and turns 32 six-bit samples per clock into 64
-six-bit LLRs per clock (33.6 GBd), with a fixed latency of 66 cycles. The
-array is one row of 16 identical hardened tiles (`sod_tile`, two decoding
-engines each) under a thin top level (`sod_array`) that holds the port
-stages, a register port on its own clock, the level table with the bus that
-updates each tile's copy of it, and an LLR-magnitude histogram. It has about
-349,000 cells.
+optical module DSP, in ASAP7. It runs block-parallel max-log BCJR over a
+one-tap ISI channel and turns 32 six-bit samples per clock into 64 six-bit
+LLRs per clock, with a fixed latency of 66 cycles. The array is one row of 16
+identical hardened tiles (`sod_tile`, two decoding engines each) under a thin
+top level (`sod_array`) that holds the port stages, a register port on its
+own clock, the level table with the bus that updates each tile's copy of it,
+and an LLR-magnitude histogram. It has about 350,000 cells.
 
-Release 1.1 rounds the halved LLR toward zero, so that a difference and its
-negative give LLRs of equal magnitude (doc/specification.rst, LLRs). Only
-LLRs whose difference is negative, odd and at least -63 change, each by one
-toward zero, and the pins, LEF, latency, throughput and register map stay as
-in release 1.0 (doc/interface.rst). The change is an ECO on the released
-routed tile (`sod_tile_eco`), and the top (`sod_array_eco`) keeps its layout
-and takes the new tile's views and GDS. The build applies
-`eco/llr_rounding.patch` to a copy, so `rtl/` and the release 1.0 databases
-stay as they are (runs/eco_llr_rounding_1.rst).
+Releases 1.0 and 1.1 run at 1.05 GHz (33.6 GBd). Release 1.1 rounds the
+halved LLR toward zero (doc/specification.rst, LLRs), made as an ECO on
+release 1.0's routed tile (`sod_tile_eco`, `sod_array_eco`) from
+`eco/llr_rounding.patch`, which the build applies to a copy. Release 1.2 adds
+a 1.2 GHz speed grade (38.4 GBd) of release 1.1: the same RTL, ports, pins,
+tile outline and die, implemented again at 0.833 ns (`sod_tile_1200`,
+`sod_array_1200`) so that it drops into the same floorplan
+(doc/integration.rst, The 1.2 GHz grade).
 
-![Routed array: cells (tan), M3 and M4 wires, engine 0 (blue) above engine 1 (green), chain registers (orange), north strip (red), port columns (purple)](doc/images/array_routed.png)
+![Routed array of the 1.2 GHz grade (make picture-1200): cells (tan), M3 and M4 wires, engine 0 (blue) above engine 1 (green), chain registers (orange), north strip (red), port columns (purple)](doc/images/array_routed_1200.png)
 
 ## Releases
 
@@ -28,56 +26,62 @@ stay as they are (runs/eco_llr_rounding_1.rst).
 |---|---|---|---|---|
 | 1.0 | ba4d4af, `v1.0` | `sod_tile` PASS (28 checks), `sod_array` PASS (30), both with the release bars | PASS | runs/release_1.rst |
 | 1.1 | 640b63a, `v1.1` | `sod_tile` PASS (27), `sod_array` PASS (30), `sod_tile_eco` PASS (28, frozen and goals among them), `sod_array_eco` OPEN (29 pass, frozen open as a fault of the command) | PASS, the ECO top OPEN with its stand-in's PASS; `make handoff-1.0` PASS | runs/release_1_1.rst |
+| 1.2 | b0288c4, `v1.2` | `sod_tile_1200` PASS (28 checks), `sod_array_1200` PASS (30), both also with the release bars; the released levels keep their verdicts and records | `make handoff-1200` PASS, tile LEF equal to release 1.1's | runs/release_1_2.rst |
 
-Sign-off is the machine's `signoff` command. Release 1.1 was signed off at
-640b63a with `--record`, which writes runs/signoff.csv instead of comparing
-with it. Its tagged commit keeps the design and layouts of 640b63a. A plain
-run then gave the same verdicts and figures against the committed rows, and
-the release bars passed `sod_tile`, `sod_array` and `sod_tile_eco`
-(runs/signoff_plain_1.rst).
+Sign-off is the machine's `signoff` command. Each release's levels were
+signed off with `--record`, which writes runs/signoff.csv, and later plain
+runs compare with those rows (runs/signoff_plain_1.rst, runs/release_1_2.rst).
+
+## Release 1.2
+
+The grade closes at 0.833 ns by physical design alone, with no change to the
+RTL: synthesis against the grade's constraints, SLVT where repair needs it,
+the released fence edges so that the tile's pins stay where they were, a cut
+of global-route capacity in the top's strip, port budgets counted on
+extracted wires and a hold ECO on the top's routed database
+(runs/grade_1200_1.rst). The budgets and the plan are in the specification
+(The 1.2 GHz grade).
 
 ## Targets and results
 
-Figures are from the release 1.1 run, with `make checks` and
-`make checks-eco` in the same clone (runs/release_1_1.rst). Release 1.0's
-levels gave the same figures in their own run (runs/release_1.rst,
-runs/tile_boundary_1.rst). "ECO" marks the figures of the ECO levels, and a
+Figures of release 1.2 come from the grade's sign-off and `make checks-1200`
+(runs/grade_1200_1.rst, runs/release_1_2.rst), those of release 1.1 from its
+release run and `make checks`/`make checks-eco` (runs/release_1_1.rst). A
 bare check name is a sign-off check.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 33.6 GBd (32 symbols a cycle at 0.952 ns) | 32 symbols a cycle, 33.6 GBd | bench |
-| latency | at most 72 cycles, equal for every word | 66 cycles for every word | bench |
-| bench against the model | every run bit for bit | 12 of 12 runs pass, also on both netlists from random starts | bench, gatesim |
-| LLRs moved by the ECO | exactly those the two models give differently | 10,131 of 10,131 fields, released bench on the ECO's routed tile netlist | eco/moved_llrs.sh |
-| line and branch coverage | 90% | 100% and 100% at both levels | coverage |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 19, array 26 / 18 | mutants |
-| cells | about 328,000 | 348,976 synthesized (20,754 a tile, 16,912 in the top); 407,731 routed, 346,092 of them logic | synthesis, `make checks` |
-| ECO changes | at most 226 cells added, 182 removed, 708 nets rerouted | 212 added, 169 removed, 0 resized, 0 moved, 562 nets | goals |
-| ECO tile ports, pins, pin order, outline, clock tree | unchanged | unchanged | frozen |
-| setup / hold, tile | 0 / 0 ps, ECO at least 0 / 4 ps | +56.7 ps at SS / +5.7 ps at FF, ECO +56.3 / +5.6 | slack, goals |
-| setup / hold, top, tiles by their views | 0 / 0 ps, ECO at least 0 / 2 ps | +107.3 ps at SS / +4.9 ps at FF, ECO +107.3 / +4.9 | slack, goals |
-| flat setup / hold, whole array, both modes | 0 / 0 ps | +55.7 ps at SS / +12.7 ps at FF, ECO +66.8 / +12.3; chain hops +169.2 / +59.3 ps | `make checks`, `make checks-eco` |
-| tile-to-tile wires | one straight wire each | 8,970 of 8,970 nets, one M4 segment between pins at the same height | `make checks` |
-| router DRC, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | routing, drc, lvs |
-| skew inside a tile / across the array | 60 / 120 ps | 42.6 ps / 102.5 ps at SS and 51.0 ps at FF, flat | `make checks` |
-| SLVT share | at most 28% of cells | tile 5.3%, top 4.8%, array 5.2% | `make checks` |
-| hold buffers | under 7% of cell area | tile 3.43%, top 1.97% | `make checks` |
-| flops behind clock gates | 90% | tile 98.7%, top 98.4% | `make checks` |
-| scan chains | at most 10,000 flops | 16 row chains of 4,896 to 4,912, top chains 2,984 and 297; all 18 shift | `make checks` |
-| tile outline / die | at most 5,720 / 105,630 um2 | 30.348 x 188.460 um, 5,719 um2 / 542.16 x 194.40 um, 105,396 um2 | goals |
-| utilization, tile / top in its regions | 68% / 66% (62 to 70%) | 66.7% / 65.8% routed | `make checks` |
-| channels | at most 10 um | 2.05 um, placement blockages | `make checks` |
-| static IR drop | 1% tile, 2% top | tile 0.32%, top 1.54% from a bump model | ir |
-| power at TT, workload | | tile 5.30 mW, array 89.1 mW, ECO 5.31 / 89.3 mW | power |
+| target | limit (1.2 / 1.1) | release 1.2 | release 1.1 | run |
+|---|---|---|---|---|
+| clock | 0.833 / 0.952 ns | met | met | slack |
+| throughput | 38.4 / 33.6 GBd | 32 symbols a cycle, 38.42 GBd | 33.61 GBd | bench |
+| latency | at most 72 cycles, equal for every word | 66 cycles | 66 cycles | bench |
+| bench against the model | every run bit for bit | 12 of 12 runs (reset_cfg and levelchange at their own periods), also on both netlists from random starts | 12 of 12 | bench, gatesim |
+| line and branch coverage | 90% | 100% and 100% at both levels | 100%, 100% | coverage |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 19, array 26 / 18 | tile 29 / 19, array 26 / 18 | mutants |
+| cells | about 328,000 | 354,415 synthesized (21,090 a tile, 16,993 in the top); 413,288 routed, 350,469 of them logic | 348,976; 407,731 | synthesis, `make checks` |
+| setup / hold, tile | 0 / 0 ps | +45.4 ps at SS / +3.8 ps at FF | +56.3 / +5.6 | slack |
+| setup / hold, top, tiles by their views | 0 / 0 ps | +60.4 / +6.0 ps | +107.3 / +4.9 | slack |
+| flat setup / hold, whole array, both modes | 0 / 0 ps | +37.8 ps at SS / +5.7 ps at FF; chain hops +93.4 / +61.9 ps | +66.8 / +12.3; +169.2 / +59.3 | `make checks-1200`, `make checks-eco` |
+| tile-to-tile wires | one straight wire each | 8,970 of 8,970 | 8,970 of 8,970 | `make checks` |
+| router DRC, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | same | routing, drc, lvs |
+| skew inside a tile / across the array | 60 / 120 ps | 25.6 ps / 99.8 ps at SS, flat | 42.6 / 102.5 ps | `make checks` |
+| port registers' spread | 5% of the period (41.6 / 47.6 ps) | tile 14.8 ps, top 23.1 ps | tile 21.7 ps, top 43.6 ps | clocks |
+| SLVT share | at most 28% of cells | tile 8.7%, top 8.1%, array 8.7% | 5.3%, 4.8%, 5.2% | `make checks` |
+| hold buffers | under 7% of cell area | tile 3.46%, top 4.21% | 3.43%, 1.97% | `make checks` |
+| flops behind clock gates | 90% | tile 98.7%, top 98.4% | same | `make checks` |
+| scan chains | at most 10,000 flops | 16 row chains of at most 4,912, top chains 2,984 and 297; all 18 shift | same | `make checks` |
+| tile outline / die, tile pins | at most 5,720 / 105,630 um2, release 1.1's | 30.348 x 188.460 um / 542.16 x 194.40 um; tile LEF equal to release 1.1's in size and pins | 5,719 / 105,396 um2 | goals, `make handoff-1200` |
+| utilization, tile / top in its regions | 62 to 70% | 67.5% / 67.5% routed | 66.8% / 65.8% | `make checks` |
+| static IR drop | 1% tile, 2% top | tile 0.15%, top 0.99% from a bump model | 0.32%, 1.54% | ir |
+| power at TT, workload | | tile 5.76 mW, array 96.8 mW, 2.52 pJ a symbol | 5.31 mW, 89.3 mW, 2.66 pJ | power |
 
 ## Open items and weaknesses
 
-Release 1.0 has no open item. signoff/pending has one row:
+Releases 1.0 and 1.2 have no open item. signoff/pending has one row:
 
 - `sod_array_eco:frozen` ('tool:'). The ECO keeps the top's layout byte for
   byte, and the sign-off command refuses to compare a layout with itself
-  ("frozen.start is the final layout itself", still so in version 1.6d).
+  ("frozen.start is the final layout itself", still so in version 1.6d,
+  tried again for release 1.2).
   The ECO top is therefore SIGNOFF OPEN on this row alone, and the release
   bars, which fail any open item, were not applied to it. In
   `make checks-eco`, checks/top_unchanged.py stands in by holding the top's
@@ -115,6 +119,19 @@ Known weaknesses:
 - The views are made in func mode and compared with flat timing on the
   worst path of each hop and chain, in both modes
   (runs/view_timing_shift_1.rst).
+- The grade's reset_cfg run keeps release 1.1's period of 0.952 ns, as its
+  levelchange run keeps 0.96 ns. The locked testbench opens an 80-word
+  histogram window and stops the run as invalid at 0.92 ns and faster,
+  because the window ends before the status read over `cfg_clk`. To run at
+  0.832 ns the test needs a longer window, about 91 words or more
+  (runs/bench_1200_1.rst).
+- The grade's trunk reaches the tiles' `clk` pins 29.7 ps apart between
+  tiles 7 and 8, above the 15 ps between neighbours that the hop budgets
+  count. Flat timing of every hop meets, with at least +93.4 ps of setup and
+  +61.9 ps of hold.
+- The grade's hold ECO names tile 0's 16 `scan_in` pins from flat timing of
+  its own build, and the grade's top pins were compared with release 1.1's
+  by a one-off script, not a committed check (runs/grade_1200_1.rst).
 
 Everything else in the plan is closed at both levels, as each release's run
 record lists.
@@ -130,11 +147,14 @@ self-tests, the bench, coverage and array fault checks, the flow of both
 levels to GDS at full size with equivalence of the synthesized and routed
 netlists, `make checks`, early sign-off of the placed levels, sign-off's
 layout and timing groups of the routed levels, and the ECO stage with the
-ECO levels' layout, frozen and early groups. An unconstrained endpoint, an
+ECO levels' layout, frozen and early groups, and for the 1.2 GHz grade its
+bench at 0.832 ns, its flow of both levels to GDS, `make checks-1200` and its
+layout, timing and early groups. An unconstrained endpoint, an
 unmatched constraint, an illegal macro, an unconnected supply, an unrouted
 net or negative slack fails it unless signoff/pending lists it. The array's
-mutant check is left to `make signoff`. CI times are in
-runs/bench_build_1.rst.
+mutant check, the grade's mutants, coverage, gate-level runs, DRC, LVS, power
+and IR drop are left to `make signoff`, for time. CI times are in
+runs/bench_build_1.rst and runs/release_1_2.rst.
 
 Other targets:
 
@@ -142,15 +162,18 @@ Other targets:
 - `make checks` runs the project checks, each after its self-test;
 - `make eco` builds the ECO tile and the top's GDS, and `make checks-eco`
   runs flat timing, skew, tile wires and the view comparison on them;
-- `make signoff` builds everything, runs the checks and signs off the tile,
-  the top and the two ECO levels in order, comparing with runs/signoff.csv
-  (`SIGNOFF_CORES=14` in the release runs). `SIGNOFF_FLAGS=--release` adds
-  the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in
-  a run of its own;
+- `make finish-1200` builds the grade's levels, and `make checks-1200`
+  runs the project checks on them;
+- `make signoff` builds everything, runs the checks and signs off the
+  grade's tile and top, release 1.0's and the two ECO levels in order,
+  comparing with runs/signoff.csv (`SIGNOFF_CORES=14` in the release runs).
+  `SIGNOFF_FLAGS=--release` adds the release bars, `SIGNOFF_1200_FLAGS`
+  gives the grade flags of its own (`--release` for the grade alone), and
+  `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own;
 - `make handoff` copies the ECO's views of the last sign-off into
   `build/handoff/`, checks them and writes `build/handoff/MANIFEST`
-  (handoff/README.rst, doc/integration.rst), and `make handoff-1.0` does the
-  same for release 1.0;
+  (handoff/README.rst, doc/integration.rst), `make handoff-1.0` does the
+  same for release 1.0 and `make handoff-1200` for the grade;
 - `make picture` draws the placed levels and the routed array;
 - `checks/mutant_proofs/run.sh` proves surviving mutants of the array's draw
   equal to the RTL at every output, and `--self-test` shows that the proofs
