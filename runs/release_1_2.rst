@@ -121,7 +121,10 @@ above at 14 cores and with the grade tile's release-bar run, so it is slower
 than alone. Its first phase (the flow of every level with the grade's,
 ``make checks`` and ``make checks-1200``, beside the function checks and the
 grade's bench at 0.832 ns) took 23 minutes, and its second (the layout,
-timing and early groups of all six levels) 10 minutes. CI leaves to
+timing and early groups of all six levels) 10 minutes. Run again alone on commit
+0e50516, which adds only documents, the picture rule, the grade's placed-timing
+bar and the hand-off dependency, it passed with exit 0 in 1,891 s
+(32 minutes). CI leaves to
 ``make signoff`` the mutant checks, coverage and gate-level runs of the
 grade, the array's mutant check, DRC, LVS, power and IR drop, for time.
 
