@@ -1,13 +1,14 @@
 # Self-test of the flat timing checks: a row of 16 small tiles, run in sessions of their own
 
-# Tile of three chain registers. With skew set, flop smp_out_valid_q takes its clock
-# through ten more buffers than the others.
+# Tile of three chain registers and a north register. With skew set, flops smp_out_valid_q
+# and rst_q take their clock through ten more buffers than the others.
 proc small_tile {path skew} {
   set lines {}
-  lappend lines "module sod_tile(clk, scan_en, smp_in_valid, smp_out_valid, llr_in_valid, llr_out_valid, scan_in, scan_out);"
-  lappend lines "  input clk, scan_en, smp_in_valid, llr_in_valid, scan_in;"
+  lappend lines "module sod_tile(clk, rst, scan_en, smp_in_valid, smp_out_valid, llr_in_valid, llr_out_valid, scan_in,\
+    scan_out);"
+  lappend lines "  input clk, rst, scan_en, smp_in_valid, llr_in_valid, scan_in;"
   lappend lines "  output smp_out_valid, llr_out_valid, scan_out;"
-  lappend lines "  wire clk_root, clk_late, smp_qn, llr_qn, scan_qn, tie;"
+  lappend lines "  wire clk_root, clk_late, smp_qn, llr_qn, scan_qn, rst_qn, tie;"
   lappend lines "  BUFx2_ASAP7_75t_L u_clk_root (.A(clk), .Y(clk_root));"
   set late clk_root
   if {$skew} {
@@ -20,6 +21,7 @@ proc small_tile {path skew} {
   lappend lines "  TIELOx1_ASAP7_75t_L u_tie (.L(tie));"
   lappend lines "  DFFHQNx1_ASAP7_75t_L \\u_capture.smp_out_valid_q  (.CLK($late), .D(smp_in_valid), .QN(smp_qn));"
   lappend lines "  INVx1_ASAP7_75t_L u_smp_out (.A(smp_qn), .Y(smp_out_valid));"
+  lappend lines "  DFFHQNx1_ASAP7_75t_L \\u_north.rst_q  (.CLK($late), .D(rst), .QN(rst_qn));"
   lappend lines "  DFFHQNx1_ASAP7_75t_L \\u_reorder.llr_out_valid_q  (.CLK(clk_root), .D(llr_in_valid), .QN(llr_qn));"
   lappend lines "  INVx1_ASAP7_75t_L u_llr_out (.A(llr_qn), .Y(llr_out_valid));"
   lappend lines "  SDFHx1_ASAP7_75t_L u_scan_q (.CLK(clk_root), .D(tie), .SE(scan_en), .SI(scan_in), .QN(scan_qn));"
@@ -30,14 +32,16 @@ proc small_tile {path skew} {
   close $channel
 }
 
-# Top: a port register before tile 0 and after tile 15, tiles joined in a row
+# Top: a port register before tile 0 and after tile 15, a strip register into every tile, tiles
+# joined in a row
 proc small_array {path} {
   set lines {}
   lappend lines "module sod_array(clk, scan_en, in_valid, out_valid, scan_in, scan_out);"
   lappend lines "  input clk, scan_en, in_valid, scan_in;"
   lappend lines "  output out_valid, scan_out;"
-  lappend lines "  wire in_qn, in_q, out_qn;"
+  lappend lines "  wire in_qn, in_q, out_qn, tile_rst;"
   lappend lines "  DFFHQNx1_ASAP7_75t_L u_west_q (.CLK(clk), .D(in_valid), .QN(in_qn));"
+  lappend lines "  DFFHQNx1_ASAP7_75t_L u_strip_q (.CLK(clk), .D(in_q), .QN(tile_rst));"
   lappend lines "  INVx1_ASAP7_75t_L u_west_out (.A(in_qn), .Y(in_q));"
   for {set k 0} {$k <= 16} {incr k} {
     lappend lines "  wire smp_$k, llr_$k, scan_$k;"
@@ -47,7 +51,8 @@ proc small_array {path} {
   lappend lines "  BUFx2_ASAP7_75t_L u_scan_in (.A(scan_in), .Y(scan_0));"
   for {set k 0} {$k < 16} {incr k} {
     set next [expr {$k + 1}]
-    lappend lines "  sod_tile \\u_tile\[$k\]  (.clk(clk), .scan_en(scan_en), .smp_in_valid(smp_$k), .smp_out_valid(smp_$next),\
+    lappend lines "  sod_tile \\u_tile\[$k\]  (.clk(clk), .rst(tile_rst), .scan_en(scan_en), .smp_in_valid(smp_$k),\
+      .smp_out_valid(smp_$next),\
       .llr_in_valid(llr_$k), .llr_out_valid(llr_$next), .scan_in(scan_$k), .scan_out(scan_$next));"
   }
   lappend lines "  DFFHQNx1_ASAP7_75t_L u_east_q (.CLK(clk), .D(llr_16), .QN(out_qn));"
@@ -79,7 +84,7 @@ proc small_view {path delay setup hold} {
   lappend lines "  nom_process : 1 ;" "  cell (sod_tile) {" "    area : 100 ;"
   lappend lines "    pin (clk) { direction : input ; clock : true ; capacitance : 1 ; }"
   lappend lines "    pin (scan_en) { direction : input ; capacitance : 1 ; }"
-  foreach pin {smp_in_valid llr_in_valid scan_in} {
+  foreach pin {rst smp_in_valid llr_in_valid scan_in} {
     lappend lines "    pin ($pin) {" "      direction : input ;" "      capacitance : 1 ;"
     foreach {type value} [list setup_rising $setup hold_rising $hold] {
       lappend lines "      timing () {" "        related_pin : \"clk\" ;" "        timing_type : $type ;"
@@ -128,11 +133,13 @@ proc run_self_test {script} {
   small_sdc $folder/shift.sdc 5000 1
   small_sdc $folder/fast_shift.sdc 20 1
   small_sdc $folder/delayed.sdc 952 0 100
-  # An exception that hides one hop's sample endpoint
-  file copy $folder/good.sdc $folder/hidden.sdc
-  set channel [open $folder/hidden.sdc a]
-  puts $channel "set_false_path -to \[get_cells {u_tile\\\[3\\\]/u_capture.smp_out_valid_q}\]"
-  close $channel
+  # Exceptions that hide one hop's sample endpoint, and one tile's north register
+  foreach {name cell} {hidden u_tile\\\[3\\\]/u_capture.smp_out_valid_q hidden_north u_tile\\\[9\\\]/u_north.rst_q} {
+    file copy $folder/good.sdc $folder/$name.sdc
+    set channel [open $folder/$name.sdc a]
+    puts $channel "set_false_path -to \[get_cells {$cell}\]"
+    close $channel
+  }
   small_view $folder/pessimistic.lib 150 100 100
   small_view $folder/optimistic.lib 0 -300 -300
   file mkdir $folder/views
@@ -181,7 +188,12 @@ proc run_self_test {script} {
         "PASS (func mode, setup and hold at TT" \
       "mode test" [list {*}$plain MODE test] 1 "MODE is func or shift" \
       "false path into u_tile[3]" [list TILE_NETLIST $folder/tile.v SDC $folder/hidden.sdc] 1 \
-        "fewer endpoints than the 1 input pins of u_tile\[3\]"]
+        "fewer endpoints than the 1 input pins of u_tile\[3\]" \
+      "false path into the north register of u_tile[9]" [list TILE_NETLIST $folder/tile.v SDC $folder/hidden_north.sdc] \
+        1 {re:^setup top -> u_tile\[9\] +all +endpoints +0 .*FAIL +\(no timed path\)} \
+      "north registers clocked ten buffers late, hold at FF" \
+        [list TILE_NETLIST $folder/skewed_tile.v CORNER FF SDC $folder/good.sdc] 1 \
+        {re:^hold +top -> u_tile\[15\] +all +endpoints +1 .*FAIL +\(1 endpoints violate\)}]
   }
   set wrong 0
   set count 0
@@ -200,7 +212,13 @@ proc run_self_test {script} {
         puts "    $line"
       }
     }
-    set matched [expr {$code == $expected && [string first $reason $output] >= 0}]
+    # A reason that starts with re: is a regular expression on one line of the output
+    if {[string match re:* $reason]} {
+      set found [regexp -line -- [string range $reason 3 end] $output]
+    } else {
+      set found [expr {[string first $reason $output] >= 0}]
+    }
+    set matched [expr {$code == $expected && $found}]
     puts "self-test $label: exit $code, [expr {$matched ? "as expected" : "WRONG"}]"
     incr wrong [expr {!$matched}]
   }

@@ -1,4 +1,4 @@
-# Flat timing of the tile-to-tile paths in one mode (MODE): setup at SS, hold at FF, both at TT
+# Flat timing of the top-to-tile and tile-to-tile paths in one mode (MODE): setup at SS, hold at FF, both at TT
 set check_name flat_timing
 set check_dir [file dirname [file normalize [info script]]]
 
@@ -55,7 +55,7 @@ proc chain_inputs {tile chain} {
   return [llength [get_pins -quiet $tile/$pattern]]
 }
 
-proc report_group {check name paths expected {east ""}} {
+proc report_group {check name paths expected {east ""} {total ""}} {
   global failures summary
   set groups [dict create]
   foreach chain $expected {
@@ -102,8 +102,8 @@ proc report_group {check name paths expected {east ""}} {
     puts [format "%-5s %-28s %-6s endpoints %4d  worst slack %s  limit >= 0  %s%s" $check $name $chain \
             [llength $entries] $worst_text $verdict [expr {[llength $problems] ? "  ([join $problems {, }])" : ""}]]
 
-    # Totals of each chain over the hops
-    set kind [expr {$chain eq "all" ? $name : $chain}]
+    # Totals of each chain over the hops, and of the top into the tiles
+    set kind [expr {$total ne "" ? $total : $chain eq "all" ? $name : $chain}]
     set count [llength $entries]
     if {[dict exists $summary $check $kind]} {
       lassign [dict get $summary $check $kind] previous_count previous_worst
@@ -117,14 +117,15 @@ proc report_group {check name paths expected {east ""}} {
 }
 
 puts "flat_timing: $label"
-set first [lindex $tile_instances 0]
 set last [lindex $tile_instances end]
 set hops [expr {[llength $tile_instances] - 1}]
 
 foreach check $checks {
-  # Top into the first tile and out of the last
-  report_group $check "top -> $first" [timing_paths [concat [dict get $owners top] [all_inputs]] \
-                                          [dict get $owners $first] $check] all
+  # Top into every tile, the north strip into all of them, and out of the last
+  foreach tile $tile_instances {
+    report_group $check "top -> $tile" [timing_paths [concat [dict get $owners top] [all_inputs]] \
+                                           [dict get $owners $tile] $check] all "" "top -> tiles"
+  }
   report_group $check "$last -> top" [timing_paths [dict get $owners $last] \
                                          [concat [dict get $owners top] [all_outputs]] $check] all
 
@@ -139,12 +140,17 @@ foreach check $checks {
 
 # Worst path of each chain over the whole row
 foreach check $checks {
-  foreach kind [list "top -> $first" sample LLR scan other "$last -> top"] {
+  foreach kind [list "top -> tiles" sample LLR scan other "$last -> top"] {
     if {![dict exists $summary $check $kind]} {
       continue
     }
     lassign [dict get $summary $check $kind] count worst
-    set name [expr {$kind in {sample LLR scan other} ? "$kind, $hops hops" : $kind}]
+    set name $kind
+    if {$kind in {sample LLR scan other}} {
+      set name "$kind, $hops hops"
+    } elseif {$kind eq "top -> tiles"} {
+      set name "top -> [llength $tile_instances] tiles"
+    }
     set worst_text [expr {$worst eq {} ? "-" : [format "%.1f ps (%s -> %s)" {*}$worst]}]
     puts [format "summary %-5s %-5s %-2s %-20s endpoints %5d  worst slack %s" $mode $check $corner $name $count \
             $worst_text]
