@@ -51,8 +51,9 @@ set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 # clk: reset
 # The zero input delay only names the domain of rst_n.
 set_input_delay 0 -clock clk [get_ports rst_n]
-# rst_n is asynchronous and only its two-flop synchronizer samples it, so a bound of one clk
-# period takes the place of a budget.
+# rst_n is asynchronous and enters two two-flop synchronizers, the clk reset's and the one in
+# cfg_clk behind STATUS.CLK_RESET. A bound of one clk period on both wires takes the place of a
+# budget.
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
@@ -108,12 +109,11 @@ set_max_delay 4000 -ignore_clock_latency -from $acknowledge -to $acknowledge_syn
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 # clk to cfg_clk: status
-set status [get_cells {u_reset_sync.top_reset_q* u_level_table.default_table_q*
-    u_histogram.window_running_q* u_histogram.window_done_q*}]
-set status_sync [get_pins {u_reset_sync.u_clk_reset_status_sync.stage1_q*/D
-    u_reg_port.u_status_sync.stage1_q*/D u_reg_port.u_done_sync.stage1_q*/D}]
-# The clk reset and the default-table, window-running and window-done flags enter two-flop
-# synchronizers. One cfg_clk period bounds their wires.
+set status [get_cells {u_level_table.default_table_q* u_histogram.window_running_q*
+    u_histogram.window_done_q*}]
+set status_sync [get_pins {u_reg_port.u_status_sync.stage1_q*/D u_reg_port.u_done_sync.stage1_q*/D}]
+# The default-table, window-running and window-done flags enter two-flop synchronizers. One cfg_clk
+# period bounds their wires.
 set_max_delay 4000 -ignore_clock_latency -from $status -to $status_sync
 # No hold check between asynchronous clocks.
 set_false_path -hold -from $status -to $status_sync

@@ -29,7 +29,7 @@ reason = "no writable register is wider than 24 bits (WINDOW_LENGTH), so write d
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets of the two domains, each synchronized in its own domain"
+reason = "asynchronous resets of the two domains, each synchronized in its own domain, and rst_n also in cfg_clk for STATUS.CLK_RESET"
 
 [[crossing]]
 scheme = "synchroniser"
