@@ -222,11 +222,13 @@ acknowledges the write once every tile holds it.
    * - every tile holds the new table
      - 19 ``clk`` cycles after the commit reaches the ``clk`` domain
    * - ``reg_ack`` of the commit write rises
-     - about 5 ``cfg_clk`` cycles later than for a write without a commit
+     - about 4 ``cfg_clk`` cycles later than for a window start
    * - words that use the old table
      - every word whose LLRs leave the east port before ``reg_req`` rises
    * - words that use the new table
-     - every word sampled at the west port after ``reg_ack`` rises
+     - every word sampled at the west port after ``reg_ack`` rises, except
+       when ``rst_n`` falls between ``reg_req`` and ``reg_ack`` (see Outcomes
+       in doc/interface.rst)
    * - words in between
      - unspecified, and the FEC decoder must treat them as it treats a
        table change on the line

@@ -5,7 +5,10 @@ Gladex-SOD interface
 its west edge and gives 64 LLRs per cycle to the FEC decoder on its east edge.
 A register port on ``cfg_clk`` at the north edge loads the level table and
 reads the LLR-magnitude histogram. The figures here are exact for the build
-with two engines per tile.
+with two engines per tile. With one engine per tile only the latency
+(82 cycles), the spacing of input words (at most one every second cycle) and
+``ID[3:0]`` = 1 differ, and every other rule, the 9-edge head window included,
+is as for two engines.
 
 Top ports
 ---------
@@ -22,7 +25,7 @@ Top ports
      - in
      - 1
      - north
-     - data clock, 0.952 ns
+     - data clock, 0.952 ns (range below)
    * - ``cfg_clk``
      - in
      - 1
@@ -108,6 +111,13 @@ Top ports
 
 ``reg_*`` ports are synchronous to ``cfg_clk`` (2.0 ns budgets both ways),
 ``in_*`` and ``out_*`` to ``clk`` (380 ps input delay, 420 ps output delay).
+
+Every figure here holds for a ``clk`` period from 0.833 ns (the 1.2 GHz grade)
+to 1.0 ns, a range we derive rather than run (the testbench runs at 0.832,
+0.952 and 0.96 ns). Over that range one ``cfg_clk`` period of the 12 ns reset
+minimum still covers the three ``clk`` cycles in which the command crossing
+drops its acknowledge, and the 17 ``clk`` cycles that a commit adds stay at
+about four ``cfg_clk`` cycles.
 
 Data stream
 -----------
@@ -202,7 +212,7 @@ read-only register is acknowledged and ignored.
      - ``WINDOW_LENGTH``
      - read/write
      - 0
-     - [23:0] words per window, 0 meaning 2^24
+     - [23:0] words per window, 0 meaning 2^24; upper bits read 0
    * - 0x010-0x01F
      - ``LEVEL[0..15]``
      - read/write
@@ -244,11 +254,13 @@ in use in the clk domain, which then sends it to every tile's copy, one entry
 per ``clk`` cycle. The write is acknowledged once every tile holds the new
 table. The clk side sends its acknowledge 19 ``clk`` cycles after the commit
 reached the clk domain, and ``reg_ack`` follows after the acknowledge's
-synchronizer, so a commit write takes about five ``cfg_clk`` cycles longer
+synchronizer, so a commit write takes about four ``cfg_clk`` cycles longer
 than a window start. All tiles change an entry in the same cycle. Words whose
 LLRs leave the east port before the commit's ``reg_req`` rises used the old
 table, and words sampled at the west port after its ``reg_ack`` rises use the
-new one. The words between are unspecified, unless the commit loads the
+new one, except that if ``rst_n`` falls between its ``reg_req`` and its
+``reg_ack`` this holds from the 24th ``clk`` edge after ``rst_n`` rises (see
+Outcomes). The words between are unspecified, unless the commit loads the
 table already in use, which changes no word.
 
 The shadow resets to the default table with ``cfg_rst_n``. The table in use
@@ -259,11 +271,15 @@ Histogram
 
 A write of ``CONTROL`` with ``WINDOW_START`` clears ``WINDOW_DONE``, and in the
 clk domain clears all bins and starts a window of ``WINDOW_LENGTH`` valid
-output words. The window counts consecutive words as they leave the east
-port, starting with the first word that leaves after the start reached the
-clk domain, which is between the start's ``reg_req`` and its ``reg_ack``. When
-the last word has been counted, ``WINDOW_RUNNING`` falls and ``WINDOW_DONE``
-rises. A bin read returns 0 while ``WINDOW_DONE`` is 0.
+output words. The window takes ``WINDOW_LENGTH`` at the start write, and a
+later write applies to the next start. The window counts consecutive words as
+they leave the east port, starting with the first word that leaves after the
+start reached the clk domain, which is between the start's ``reg_req`` and its
+``reg_ack``. If ``rst_n`` falls before the start's ``reg_ack`` rises, the start
+is carried out after the reset, and its window begins with the first word that
+leaves after the reset. When the last word has been counted,
+``WINDOW_RUNNING`` falls and ``WINDOW_DONE`` rises. A bin read returns 0 while
+``WINDOW_DONE`` is 0.
 
 Outcomes where requests meet
 ----------------------------
@@ -312,7 +328,10 @@ Outcomes where requests meet
        default, and the whole update is sent again after the reset. When a
        commit is carried out after the reset, words sampled before the 24th
        ``clk`` edge after ``rst_n`` rises are unspecified, and later ones use
-       the committed table.
+       the committed table, for a commit whose ``reg_req`` rose at least three
+       ``cfg_clk`` periods before ``rst_n`` rises. A commit written later, or
+       one that waits behind another command sent again after the reset, is
+       an ordinary commit (see Level table).
        Other accesses wait until the commit has landed
    * - ``cfg_rst_n`` alone
      - the register port clears its state, the shadow returns to the default,
@@ -331,7 +350,10 @@ Outcomes where requests meet
    * - access during a reset
      - ``in_valid`` is ignored and ``out_valid`` is 0 while the clk domain is
        in reset. ``reg_ack`` stays 0 and requests wait while the cfg_clk
-       domain is in reset
+       domain is in reset. ``cfg_rst_n`` acts from the 3rd ``cfg_clk`` edge
+       after it falls. At the first two the port may still acknowledge an
+       access, and the reset then returns a written ``LEVEL`` or
+       ``WINDOW_LENGTH`` register to its reset value
 
 Each reset must be held low for at least 12 ns, a minimum that the
 specification derives.

@@ -362,8 +362,11 @@ One engine per tile
 engine then decodes half 0 from the capture and half 1 from 16 cycles later,
 and the insertion moves to edge *c* + 64. Words may then arrive at most every
 second cycle (16.8 GBd) and the latency is 82 cycles, so this build misses both
-the throughput and the latency limit and cannot sign off. The testbench runs
-only the planned build of two engines.
+the throughput and the latency limit and cannot sign off. At the ports only the
+latency, the spacing and ``ID[3:0]`` = 1 differ. Every other rule, the 9-edge
+head window included, is as for two engines, because ``ENGINES`` changes only
+the engines and their schedule. The testbench runs only the planned build of
+two engines.
 
 Top level
 ---------
@@ -474,16 +477,16 @@ together with the last entry. The ``DEFAULT_TABLE`` flag clears in cycle
 *c* + 18, once the last entry is on the bus. It then needs at least one
 ``cfg_clk`` period (about four ``clk`` cycles) to reach the register port, so
 ``reg_ack`` of a commit write rises only after every tile holds the new table.
-A commit write takes about 19 ``clk`` cycles (five ``cfg_clk`` cycles) longer
+A commit write takes 17 ``clk`` cycles (about four ``cfg_clk`` cycles) longer
 than a window start.
 
 At the ports the rule is simple. A word whose LLRs leave the east port before
 the commit's ``reg_req`` rises used the old table, and a word sampled at the
-west port after its ``reg_ack`` rises uses the new one. The words in between,
-those in flight while the handshake and the update run, are unspecified.
-The one exception is a commit of the table already in use. Every entry is
-then rewritten with the value it holds, so every word stays exact, including
-those in flight.
+west port after its ``reg_ack`` rises uses the new one, except when ``rst_n``
+falls between the two (see below). The words in between, those in flight
+while the handshake and the update run, are unspecified, unless the commit
+loads the table already in use. Every entry is then rewritten with the value
+it holds, so every word stays exact, including those in flight.
 
 The update runs only inside a commit write, and that write holds the register
 port until ``reg_ack``. A second commit, a level write or a window start can
@@ -506,14 +509,15 @@ with the tile's ``rst``, and the top's update counter and bus valid with the
 top's copy of the reset, on the same edge. Whatever had been loaded, every
 tile then holds the default. The commit's request is still high, so the
 crossing carries the commit out again in the first cycle after the reset and
-sends all 16 entries once more. The same happens when the reset comes just
-after the commit's ``reg_ack`` and the ``cfg_clk`` side sends the command
-again. Counting edges of ``clk`` from the rise of ``rst_n``, the domain leaves
-reset after the 4th edge, the commit loads the table at the 5th and the last
-entry reaches the copies at the 23rd. Words sampled from the 24th edge on use
-the committed table, and earlier ones are unspecified. A ``cfg_clk`` reset in
-mid-update leaves the ``clk`` side to finish it, so the commit is carried out
-in full even though its acknowledge is never taken.
+sends all 16 entries once more. The same happens when ``rst_n`` falls shortly
+before the commit's ``reg_ack`` rises and the ``cfg_clk`` side sees the reset
+only after it, and then sends the command again. Counting edges of ``clk``
+from the rise of ``rst_n``, the domain leaves reset after the 4th edge, the
+commit loads the table at the 5th and the last entry reaches the copies at the
+23rd. Words sampled from the 24th edge on use the committed table, and earlier
+ones are unspecified. A ``cfg_clk`` reset in mid-update leaves the ``clk`` side
+to finish it, so the commit is carried out in full even though its acknowledge
+is never taken.
 
 The update does not lengthen any reset. The copies take the default on the
 first reset cycle, and the two registers of the bus are cleared within two
