@@ -13,13 +13,3 @@ set global_route_adjustment 0.3
 # more than 6 ps, because the flow counted the port budgets from the mean clock arrival on
 # global-route wires.
 set budgets_on_extracted_wires 1
-
-# Hold ECO
-# Flat timing of the routed grade read tile 0's chain heads up to 5.2 ps short of hold at FF in
-# func mode (11 ends behind scan_in 0 to 15), where the top read them 20 ps better by the tile's
-# views. One delay cell in front of each of tile 0's scan_in pins adds about 15 ps.
-set eco_hold_cell HB1xp67_ASAP7_75t_L
-set eco_hold_pins {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend eco_hold_pins "u_tile\[0\]/scan_in\[$chain\]"
-}
