@@ -82,6 +82,10 @@ proc snap_up {value step} {
 # Columns and tile row
 set west_width [snap_up [expr {max($west_least, [share [scan_area [dict get $members west]]] / $tile_height)}] $site_width]
 set east_width [snap_up [expr {max($east_least, [share [scan_area [dict get $members east]] $east_target] / $tile_height)}] $site_width]
+# A speed grade keeps the released columns and strip, so that its die and pins stay where they were
+if {[info exists released_columns]} {
+  lassign $released_columns west_width east_width
+}
 set tile_pitch [snap_up [expr {$tile_width + $tile_channel}] $tile_pitch_step]
 set channel [expr {$tile_pitch - $tile_width}]
 set tile_x0 [snap_up [expr {$core_margin + $west_width + $channel}] $tile_pitch_step]
@@ -93,6 +97,9 @@ set core_width [expr {$core_x1 - $core_margin}]
 # widths can exceed their own share.
 set column_area [expr {($west_width + $east_width) * $tile_height}]
 set north_height [snap_up [expr {max($north_least, ([share $own_area] - $column_area) / $core_width)}] $row_height]
+if {[info exists released_columns]} {
+  set north_height [lindex $released_columns 2]
+}
 set core_y1 [expr {$tile_y + $tile_height + $north_height}]
 set die [list 0 0 [snap_up [expr {$core_x1 + $core_margin}] $tile_pitch_step] [snap_up [expr {$core_y1 + $core_margin}] $tile_y_step]]
 puts [format "plan: tile pitch %.3f, channel %.3f, west %.2f, east %.2f, north %.2f um" \
