@@ -52,7 +52,21 @@ foreach inst [$block getInsts] {
 dict for {key insts} $members {
   dict set members $key [lsort -unique $insts]
 }
-set members [grow_members $members {west east} $grow_passes]
+# A level may let the level table's registers claim their neighbours too, so
+# that logic shared by the update counter and the east port joins neither column.
+set update {}
+foreach inst [$block getInsts] {
+  if {[regexp $update_regex [plain_name [$inst getName]]]} {
+    lappend update $inst
+  }
+}
+if {$update eq {}} {
+  error "no cells match $update_regex"
+}
+if {[info exists update_claims_neighbours] && $update_claims_neighbours} {
+  dict set members update $update
+}
+set members [dict remove [grow_members $members {west east} $grow_passes] update]
 set own {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -135,15 +149,6 @@ make_region east_port [list $east_x0 $tile_y $core_x1 $tile_top] [dict get $memb
 # The level table and its update bus sit at the middle of the strip, so that
 # no tile is more than half the row away from the bus register. Left free, the
 # placer pulls them to the register port at the east end.
-set update {}
-foreach inst [$block getInsts] {
-  if {[regexp $update_regex [plain_name [$inst getName]]]} {
-    lappend update $inst
-  }
-}
-if {$update eq {}} {
-  error "no cells match $update_regex"
-}
 set update_width [snap_up [expr {[share [scan_area $update]] / ($core_y1 - $tile_top)}] $site_width]
 set middle [expr {($core_margin + $core_x1) / 2.0}]
 make_region update [list [expr {$middle - $update_width / 2.0}] $tile_top \

@@ -8,6 +8,10 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] s
 # from the grade's own netlist, the east column came out 0.054 um wider and the die one tile-pitch
 # step wider than release 1.1's.
 set released_columns {2.16 17.064 1.08}
+# Synthesis of the grade shares gates between the update counter and the east port, and the region
+# growth pulled them into the east column, 280 um from the counter's registers (-170 ps after
+# placement). The level table's registers claim their neighbours, so that such gates join neither.
+set update_claims_neighbours 1
 
 # Routing
 # With the released settings the strip above tile 5 reached 130% of what detailed routing can fill
@@ -21,9 +25,9 @@ set global_route_adjustment 0.3
 set budgets_on_extracted_wires 1
 
 # Hold ECO
-# Without it, flat timing of the routed grade reads tile 0's chain heads only 2.8 ps above hold at
-# FF (scan_in[5]), a margin that the top's timing by the tile's views does not see. One delay cell
-# in front of each of tile 0's scan_in pins takes them to +15.8 ps.
+# Without it, flat timing of the routed grade reads tile 0's chain heads only 5.4 ps above hold at
+# FF (scan_in[14]), a margin that the top's timing by the tile's views does not see. One delay cell
+# in front of each of tile 0's scan_in pins takes them to +16.7 ps.
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_hold_pins {}
 for {set chain 0} {$chain < 16} {incr chain} {
