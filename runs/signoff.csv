@@ -17,20 +17,20 @@ sod_array,timed_endpoints,32782
 sod_array,wire_length_um,186235
 sod_array_1200,bench_latency_cycles,66
 sod_array_1200,bench_symbols_per_cycle,32
-sod_array_1200,cell_area_um2,2772.45
+sod_array_1200,cell_area_um2,2827.41
 sod_array_1200,core_area_um2,102352
 sod_array_1200,die_area_um2,105396
 sod_array_1200,excepted_endpoints,720
 sod_array_1200,exceptions,30
-sod_array_1200,hold_slack_ns,0.004584
+sod_array_1200,hold_slack_ns,0.006499
 sod_array_1200,max_delays_ns,9.833
 sod_array_1200,period_ns,0.833
-sod_array_1200,power_mw,96.7844
-sod_array_1200,setup_slack_ns,0.064406
+sod_array_1200,power_mw,96.8515
+sod_array_1200,setup_slack_ns,0.048276
 sod_array_1200,synth_cells,17050
 sod_array_1200,throughput_gbd,38.4154
 sod_array_1200,timed_endpoints,32782
-sod_array_1200,wire_length_um,191488
+sod_array_1200,wire_length_um,187157
 sod_array_eco,bench_latency_cycles,66
 sod_array_eco,bench_symbols_per_cycle,32
 sod_array_eco,cell_area_um2,2768.64
