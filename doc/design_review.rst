@@ -197,7 +197,11 @@ freeze.
      - medium
      - The top's share is 485 ps, with 15 ps of derate written into the sum.
      - Sign-off's setup check of the top with the tiles' views, and flat
-       timing of the array with every tile's parasitics (``make checks``).
+       timing of the array with every tile's parasitics (``make checks``),
+       which times the paths from the top into each of the 16 tiles, setup
+       at SS and hold at FF in both modes. On release 1.0's layout the
+       north paths into tiles 1 to 15 meet with +191.7 ps of setup and
+       +60.7 ps of hold (runs/flat_north_1.rst).
    * - 16
      - The floorplan still sized the strip for the 96-bit broadcast.
      - medium

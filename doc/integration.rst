@@ -6,11 +6,11 @@ quarter of a 106.25 GBd PAM4 lane. It sits between the lane equalizer on its
 west edge and the inner FEC decoder on its east edge, takes 32 samples and
 gives 64 LLRs per ``clk`` cycle, and is configured over a register port at
 its north edge. The ports and registers are in doc/interface.rst. The figures below
-come from the sign-off of release 1.0 (runs/release_1.rst) and from the
-flat checks of its layouts (runs/tile_boundary_1.rst). Release 1.1 changes
-only the rounding of the LLRs (see LLRs for the FEC decoder); its flat
-figures on the ECO'd array differ from release 1.0's by less than 11 ps
-(runs/release_1_1.rst).
+come from the sign-off and the flat checks of release 1.0's tile and of the
+top as laid out anew with the present constraints (runs/flat_north_1.rst).
+Release 1.1 changes only the rounding of the LLRs (see LLRs for the FEC
+decoder); its flat figures on the ECO'd array differ from release 1.0's by
+less than 12 ps.
 
 Lane division
 -------------
@@ -94,16 +94,16 @@ is therefore part of the interface.
      - 22 / 8 ps
      - 22 / 8 ps
    * - mean register arrival after the pin, SS
-     - 396.5 ps
-     - 266.1 ps
+     - 403.2 ps
+     - 264.2 ps
    * - mean register arrival after the pin, FF
-     - 256.1 ps
-     - 168.4 ps
+     - 261.9 ps
+     - 168.1 ps
    * - register arrivals, SS (skew)
-     - 362.9 to 465.4 ps (102.5 ps)
+     - 371.0 to 487.1 ps (116.1 ps)
      - not measured
    * - arrivals at the tiles' ``clk`` pins, SS
-     - 189.2 to 206.2 ps, at most 12.1 ps between neighbours
+     - 197.3 to 212.8 ps, at most 12.9 ps between neighbours
      -
 
 The uncertainty covers the clock source's jitter and the skew between the
@@ -111,15 +111,15 @@ array and its neighbours that the chip's tree leaves. Any skew beyond it
 comes out of the port budgets below. The clock must reach the ``clk`` pin with
 a slew no worse than a BUFx2 driving it, which is what sign-off assumed on
 every input. The arrivals come from flat timing of the whole array with every
-tile's parasitics (``make checks``, runs/tile_boundary_1.rst).
+tile's parasitics (``make checks``, runs/flat_north_1.rst).
 
 Note that sign-off of the array times the tiles by their Liberty views, which
 show the tile clock pins and not the tile registers. Its mean ``clk`` arrival,
-and with it the reference of every port budget, is then 429.8 ps at SS and
-259.1 ps at FF, and its port slack reads up to 33 ps better than flat timing.
+and with it the reference of every port budget, is then 450.0 ps at SS and
+271.3 ps at FF, and its port slack reads up to 47 ps better than flat timing.
 The flat figures above are the ones to build the chip's tree to. Counted
 from them, the paths between the ports and the end tiles meet setup with
-+55.7 ps at SS and hold with +12.7 ps at FF.
++62.6 ps at SS and hold with +11.1 ps at FF.
 
 Port budgets
 ------------
@@ -335,16 +335,16 @@ routed DEF into ``signoff/sod_array.bumps.toml``.
      - 0.32%
    * - static IR drop in the top, from the bumps to the tile pins and cells
      - 2%
-     - 1.54% (VSS), 0.54% (VDD)
+     - 1.83% (VSS), 0.57% (VDD)
    * - power at TT, 25 C, on the workload at 1.05 GHz
      -
      - 89.1 mW, of which 84.8 mW in the 16 tiles (5.30 mW each)
 
 The workload is 600 words of PAM4 through the default channel with Gaussian
 noise, back to back (testbench run ``workload``).
-The two drops add, so the worst cell of a tile sees at most 1.86% of the
-supply. The top's worst drop is at a clock buffer in the north strip,
-28 um above the top row of bumps.
+The two drops add, so the worst cell of a tile sees at most 2.15% of the
+supply. The top's worst drop is at the root buffer of the clock trunk in the
+north strip.
 
 Scan
 ----
@@ -433,7 +433,7 @@ The SPEF of the top leaves the tiles out, so a flat analysis reads the tile's
 SPEF once for each instance, as the project's flat timing check does. Each
 timing view was written from the tile's SDC without a driving cell, so the
 clock pin's arc holds only the tile's own tree. The views agree with flat
-timing at the tile boundary within the figures in runs/tile_boundary_1.rst.
+timing at the tile boundary within the figures in runs/flat_north_1.rst.
 
 The 1.2 GHz grade
 -----------------
@@ -458,13 +458,12 @@ What differs for the chip:
   (420 ps) and ``reg_*`` (2.0 ns) keep their values, so the neighbours keep
   119 ps less of the period. The ``clk`` chains' scan ports take 0 / 416 ps
   in and 0 / 190 ps out in functional mode.
-- Clock. The mean register arrival after the ``clk`` pin is 398.8 ps at SS
-  and 257.7 ps at FF (release 1.1 396.5 and 256.1 ps), with register
-  arrivals from 366.6 to 466.5 ps at SS (99.8 ps of skew). The tiles' ``clk``
-  pins see 183.4 to 219.5 ps, and the two halves of the trunk differ by
-  29.7 ps between tiles 7 and 8 (12.1 ps in release 1.1). The paths between
-  the ports and the end tiles meet setup with +37.8 ps at SS and hold with
-  +5.7 ps at FF, flat.
+- Clock. The mean register arrival after the ``clk`` pin is 388.6 ps at SS
+  and 250.5 ps at FF (release 1.1 403.2 and 261.9 ps), with register
+  arrivals from 369.6 to 446.7 ps at SS (77.2 ps of skew). The tiles' ``clk``
+  pins see 186.3 to 191.6 ps, at most 3.2 ps apart between neighbours
+  (12.9 ps in release 1.1). The paths between the ports and the end tiles
+  meet setup with +21.6 ps at SS and hold with +14.3 ps at FF, flat.
 - Power and IR drop, at TT on the workload:
 
 .. list-table::
@@ -480,23 +479,23 @@ What differs for the chip:
      - 5.31 mW
      - 5.76 mW
    * - top's own cells: clock / registers / logic / leakage
-     - 1.99 / 1.84 / 0.45 / 0.047 mW
-     - 2.10 / 1.96 / 0.57 / 0.053 mW
+     - 1.93 / 1.85 / 0.53 / 0.057 mW
+     - 2.03 / 1.95 / 0.69 / 0.055 mW
    * - array in all (16 tiles and the top)
      - 89.3 mW
-     - 96.8 mW
+     - 96.9 mW
    * - energy per symbol
      - 2.66 pJ
      - 2.52 pJ
    * - static IR drop, tile / top
-     - 0.32% / 1.54%
-     - 0.15% / 0.99%
+     - 0.32% / 1.83%
+     - 0.15% / 1.75%
 
 Power is averaged over the workload run, which lasts 1,485 ns at 0.832 ns
-against 1,566 ns at 0.952 ns, and the run's energy rises by 2.8% (143.7
-against 139.8 nJ), so power rises by 8% rather than by the 14% of the
+against 1,566 ns at 0.952 ns, and the run's energy rises by 2.8% (143.8
+against 139.9 nJ), so power rises by 8% rather than by the 14% of the
 frequency. Energy per symbol is the array's power over its symbol rate. The
 static drop of each level peaks at a clock buffer, so it follows the tree's
 placement more than the total current, and the grade's lower figures come
 from a different tree, not from less current. The two drops add, so the
-worst cell of a tile sees at most 1.14% of the supply.
+worst cell of a tile sees at most 1.90% of the supply.

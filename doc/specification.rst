@@ -1340,6 +1340,10 @@ Closure
 
 Every class closed by physical design, so the grade needs no retiming and no
 second patch. Sign-off reads the grade's tile at +45.4 ps of setup at SS and
-+3.8 ps of hold at FF and the top at +60.4 and +6.0 ps, and flat timing of
-the whole array at +37.8 and +5.7 ps. The runs that decided it, the classes
-before and after and the figures are in runs/grade_1200_1.rst.
++3.8 ps of hold at FF and the top at +48.3 and +6.5 ps. Flat timing of the
+whole array times the paths from the top into each of the 16 tiles, the 15
+hops and tile 15 into the top, in both modes. It meets with +21.6 ps of
+setup and +14.3 ps of hold, and the north paths into tiles 1 to 15 with
++168.1 and +53.9 ps. The runs that decided the grade and its classes before
+and after are in runs/grade_1200_1.rst, and the top's present layout in
+runs/flat_north_1.rst.

@@ -27,10 +27,18 @@ tile outline and die, implemented again at 0.833 ns (`sod_tile_1200`,
 | 1.0 | ba4d4af, `v1.0` | `sod_tile` PASS (28 checks), `sod_array` PASS (30), both with the release bars | PASS | runs/release_1.rst |
 | 1.1 | 640b63a, `v1.1` | `sod_tile` PASS (27), `sod_array` PASS (30), `sod_tile_eco` PASS (28, frozen and goals among them), `sod_array_eco` OPEN (29 pass, frozen open as a fault of the command) | PASS, the ECO top OPEN with its stand-in's PASS; `make handoff-1.0` PASS | runs/release_1_1.rst |
 | 1.2 | b0288c4, `v1.2` | `sod_tile_1200` PASS (28 checks), `sod_array_1200` PASS (30), both also with the release bars; the released levels keep their verdicts and records | `make handoff-1200` PASS, tile LEF equal to release 1.1's | runs/release_1_2.rst |
+| tops laid out anew | 6864ed3 | `sod_array` PASS (31), `sod_array_eco` OPEN (30 pass, frozen open as before), `sod_array_1200` PASS (30); the tiles as before, each PASS | `make handoff`, `make handoff-1.0`, `make handoff-1200` PASS, the ECO top OPEN with its stand-in's PASS; the grade's tile LEF, die and pins equal release 1.1's | runs/flat_north_1.rst |
 
 Sign-off is the machine's `signoff` command. Each release's levels were
 signed off with `--record`, which writes runs/signoff.csv, and later plain
 runs compare with those rows (runs/signoff_plain_1.rst, runs/release_1_2.rst).
+
+Since commit 4eb3264 the tops of all three releases are built from
+constraints whose clk-to-cfg_clk status exception no longer names the clk
+reset. The timed paths and bounds are the same, but synthesis maps the top
+anew, so the three tops were laid out and signed off again, with their rows
+of runs/signoff.csv renewed. The tiles are unchanged
+(runs/flat_north_1.rst).
 
 ## Release 1.2
 
@@ -39,15 +47,17 @@ RTL: synthesis against the grade's constraints, SLVT where repair needs it,
 the released fence edges so that the tile's pins stay where they were, a cut
 of global-route capacity in the top's strip, port budgets counted on
 extracted wires and a hold ECO on the top's routed database
-(runs/grade_1200_1.rst). The budgets and the plan are in the specification
-(The 1.2 GHz grade).
+(runs/grade_1200_1.rst). Its top keeps release 1.1's columns and strip, so
+that die and pins stay where they were, and lets the level table's registers
+claim their neighbours when the columns are grown (runs/flat_north_1.rst).
+The budgets and the plan are in the specification (The 1.2 GHz grade).
 
 ## Targets and results
 
-Figures of release 1.2 come from the grade's sign-off and `make checks-1200`
-(runs/grade_1200_1.rst, runs/release_1_2.rst), those of release 1.1 from its
-release run and `make checks`/`make checks-eco` (runs/release_1_1.rst). A
-bare check name is a sign-off check.
+The figures come from `make signoff` in a fresh clone of 6864ed3
+(runs/flat_north_1.rst): those of release 1.2 from the grade's sign-off and
+`make checks-1200`, those of release 1.1 from the ECO levels' sign-off and
+`make checks`/`make checks-eco`. A bare check name is a sign-off check.
 
 | target | limit (1.2 / 1.1) | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
@@ -57,22 +67,22 @@ bare check name is a sign-off check.
 | bench against the model | every run bit for bit | 12 of 12 runs (reset_cfg and levelchange at their own periods), also on both netlists from random starts | 12 of 12 | bench, gatesim |
 | line and branch coverage | 90% | 100% and 100% at both levels | 100%, 100% | coverage |
 | mutants, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 19, array 26 / 18 | tile 29 / 19, array 26 / 18 | mutants |
-| cells | about 328,000 | 354,415 synthesized (21,090 a tile, 16,993 in the top); 413,288 routed, 350,469 of them logic | 348,976; 407,731 | synthesis, `make checks` |
+| cells | about 328,000 | 354,490 synthesized (21,090 a tile, 17,050 in the top); 413,662 routed, 350,473 of them logic | 348,730; 408,225 | synthesis, `make checks` |
 | setup / hold, tile | 0 / 0 ps | +45.4 ps at SS / +3.8 ps at FF | +56.3 / +5.6 | slack |
-| setup / hold, top, tiles by their views | 0 / 0 ps | +60.4 / +6.0 ps | +107.3 / +4.9 | slack |
-| flat setup / hold, whole array, both modes | 0 / 0 ps | +37.8 ps at SS / +5.7 ps at FF; chain hops +93.4 / +61.9 ps | +66.8 / +12.3; +169.2 / +59.3 | `make checks-1200`, `make checks-eco` |
+| setup / hold, top, tiles by their views | 0 / 0 ps | +48.3 / +6.5 ps | +127.6 / +6.1 | slack |
+| flat setup / hold, whole array (the top into each of the 16 tiles, the 15 hops, tile 15 to the top), both modes | 0 / 0 ps | +21.6 ps at SS / +14.3 ps at FF; top into tiles 1 to 15 +168.1 / +53.9 ps; chain hops +126.5 / +64.2 ps | +74.5 / +11.3; +191.5 / +60.7; +166.2 / +58.5 | `make checks-1200`, `make checks-eco` |
 | tile-to-tile wires | one straight wire each | 8,970 of 8,970 | 8,970 of 8,970 | `make checks` |
 | router DRC, kit DRC, LVS | 0 | 0 at both levels; DRC and LVS pass | same | routing, drc, lvs |
-| skew inside a tile / across the array | 60 / 120 ps | 25.6 ps / 99.8 ps at SS, flat | 42.6 / 102.5 ps | `make checks` |
-| port registers' spread | 5% of the period (41.6 / 47.6 ps) | tile 14.8 ps, top 23.1 ps | tile 21.7 ps, top 43.6 ps | clocks |
-| SLVT share | at most 28% of cells | tile 8.7%, top 8.1%, array 8.7% | 5.3%, 4.8%, 5.2% | `make checks` |
-| hold buffers | under 7% of cell area | tile 3.46%, top 4.21% | 3.43%, 1.97% | `make checks` |
+| skew inside a tile / across the array | 60 / 120 ps | 25.6 ps / 77.2 ps at SS, flat | 42.6 / 116.1 ps | `make checks` |
+| port registers' spread | 5% of the period (41.6 / 47.6 ps) | tile 14.8 ps, top 27.4 ps | tile 21.7 ps, top 37.8 ps | clocks |
+| SLVT share | at most 28% of cells | tile 8.7%, top 9.6%, array 8.8% | 5.3%, 7.6%, 5.4% | `make checks` |
+| hold buffers | under 7% of cell area | tile 3.46%, top 5.38% | 3.43%, 3.38% | `make checks` |
 | flops behind clock gates | 90% | tile 98.7%, top 98.4% | same | `make checks` |
 | scan chains | at most 10,000 flops | 16 row chains of at most 4,912, top chains 2,984 and 297; all 18 shift | same | `make checks` |
 | tile outline / die, tile pins | at most 5,720 / 105,630 um2, release 1.1's | 30.348 x 188.460 um / 542.16 x 194.40 um; tile LEF equal to release 1.1's in size and pins | 5,719 / 105,396 um2 | goals, `make handoff-1200` |
-| utilization, tile / top in its regions | 62 to 70% | 67.5% / 67.5% routed | 66.8% / 65.8% | `make checks` |
-| static IR drop | 1% tile, 2% top | tile 0.15%, top 0.99% from a bump model | 0.32%, 1.54% | ir |
-| power at TT, workload | | tile 5.76 mW, array 96.8 mW, 2.52 pJ a symbol | 5.31 mW, 89.3 mW, 2.66 pJ | power |
+| utilization, tile / top in its regions | 62 to 70% | 67.5% / 68.2% routed | 66.8% / 66.8% | `make checks` |
+| static IR drop | 1% tile, 2% top | tile 0.15%, top 1.75% from a bump model | 0.32%, 1.83% | ir |
+| power at TT, workload | | tile 5.76 mW, array 96.9 mW, 2.52 pJ a symbol | 5.31 mW, 89.3 mW, 2.66 pJ | power |
 
 ## Open items and weaknesses
 
@@ -81,7 +91,7 @@ Releases 1.0 and 1.2 have no open item. signoff/pending has one row:
 - `sod_array_eco:frozen` ('tool:'). The ECO keeps the top's layout byte for
   byte, and the sign-off command refuses to compare a layout with itself
   ("frozen.start is the final layout itself", still so in version 1.6d,
-  tried again for release 1.2).
+  tried again for release 1.2 and on the tops laid out anew).
   The ECO top is therefore SIGNOFF OPEN on this row alone, and the release
   bars, which fail any open item, were not applied to it. In
   `make checks-eco`, checks/top_unchanged.py stands in by holding the top's
@@ -114,24 +124,24 @@ Known weaknesses:
 - Sign-off DRC judges a sample of windows (36 of the tile's 76), also with
   the release bars.
 - The tile views' port budgets count from a later mean clock arrival than
-  flat timing, so the top's signed-off port slack reads up to 33 ps better.
+  flat timing, so the top's signed-off port slack reads up to 47 ps better.
   The integration notes give the flat figures.
 - The views are made in func mode and compared with flat timing on the
   worst path of each hop and chain, in both modes
-  (runs/view_timing_shift_1.rst).
+  (runs/view_timing_shift_1.rst). The paths from the top into each tile are
+  listed beside them but not judged, as they count from the port budgets'
+  reference.
 - The grade's reset_cfg run keeps release 1.1's period of 0.952 ns, as its
   levelchange run keeps 0.96 ns. The locked testbench opens an 80-word
   histogram window and stops the run as invalid at 0.92 ns and faster,
   because the window ends before the status read over `cfg_clk`. To run at
   0.832 ns the test needs a longer window, about 91 words or more
   (runs/bench_1200_1.rst).
-- The grade's trunk reaches the tiles' `clk` pins 29.7 ps apart between
-  tiles 7 and 8, above the 15 ps between neighbours that the hop budgets
-  count. Flat timing of every hop meets, with at least +93.4 ps of setup and
-  +61.9 ps of hold.
 - The grade's hold ECO names tile 0's 16 `scan_in` pins from flat timing of
-  its own build, and the grade's top pins were compared with release 1.1's
-  by a one-off script, not a committed check (runs/grade_1200_1.rst).
+  its own build. The grade's die and top pins follow release 1.1's by the
+  released columns in its settings, and were compared with release 1.1's by
+  a one-off script, not a committed check; a die of another size would
+  also fail sign-off's record (runs/flat_north_1.rst).
 
 Everything else in the plan is closed at both levels, as each release's run
 record lists.
