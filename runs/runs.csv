@@ -55,3 +55,8 @@ grade_1200_3,2026-12-25,c7d4aff,sod_array_1200,route,,,,0,95,,,
 grade_1200_4,2026-12-25,7efc24d,sod_array_1200,final,0.0,0.0,6.4,0,0,,,
 grade_1200_5,2026-12-25,9b907e1,sod_tile_1200,final,0.0,0.0,6.2,0,0,3649.2,67.5,24522
 grade_1200_6,2026-12-25,9b907e1,sod_array_1200,final,0.0,0.0,6.0,0,0,2797.2,67.5,20936
+north_flat_1,2026-12-25,4eb3264,sod_array,final,0.0,0.0,6.1,0,0,2768.6,66.8,20321
+north_flat_2,2026-12-25,16ac0af,sod_array_1200,final,0.0,0.0,5.5,0,0,2764.4,,
+north_flat_3,2026-12-25,13902f8,sod_array_1200,place,-170.1,-1009.2,-10.5,,,,,
+north_flat_4,2026-12-25,def433e,sod_array_1200,place,0.0,0.0,-10.5,,,,,
+north_flat_5,2026-12-25,def433e,sod_array_1200,final,0.0,0.0,6.5,0,0,2827.4,68.2,21310
